@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan of the receive reliability engine was reviewed by reading. Concrete
+cases were worked through it step by step and its budgets were recomputed, and
+only faults that could be shown with a failing case were kept. The plan was
+changed for each of them. The first ten rows come from the review of the first
+plan, and the last five from a second review of the revised plan. Each row
+names the bench run, Murphi model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A sender at line rate keeps its retirement write-back waiting, and a
+       request-to-send meanwhile adds demand to the still-matched entry. The
+       write-back then frees the entry, and the demand is in no entry, word or
+       pending bit.
+     - high
+     - Retirement is decided from the entry's demand when the write-back is
+       made, and nonzero demand cancels it. A waiting scheduler op holds that
+       sender's headers at C1.
+     - pipeline model, bench run ``hazards``
+   * - A header's full-word write, with a resident sender's stale credit edge,
+       waits in the write buffer while the scheduler's write-back puts the new
+       credit edge straight into the macro. The buffer then drains the old
+       word over it.
+     - high
+     - One ordered write buffer per macro serves both streams, every read
+       checks it youngest entry first, and an op is in flight until its write
+       is in the buffer.
+     - pipeline model, bench run ``hazards``
+   * - Demand is added into a 12-bit field, so requests of 3,000 and 2,000
+       records wrap to 904, a duplicated request counts twice, and a lost
+       final grant is never recovered.
+     - high
+     - A request carries an absolute request edge, demand becomes the larger
+       of D and E - G saturated at 4,095, and a request that adds nothing is
+       answered with a zero-size grant.
+     - message model, bench runs ``window`` and ``overflow``
+   * - A configuration write restarts a resident sender, but its entry keeps a
+       credit edge of 1,000 against a base of 0 and is never eligible again. A
+       read returns the stale SRAM credit edge.
+     - high
+     - A configuration access to a resident sender's state word first evicts
+       the entry, then works on the word, and sets the pending bit if demand
+       remains.
+     - bench run ``configuration``
+   * - A request from a sender that is not resident takes a freed entry ahead
+       of pending senders without bound, and a pending sender's own request
+       takes an entry while its pending bit stays set, so it is admitted twice.
+     - medium
+     - C4 allocates only while the pending set is empty and no admission is
+       under way, and sets the pending bit otherwise. Every allocation clears
+       the pending bit.
+     - pipeline model, bench run ``overflow``
+   * - ``hdr_ready`` falls one edge after the synchronized reset, so a transfer
+       completes while the logic is in reset, and the dp sideband clears from
+       the third or fourth edge, not the second.
+     - medium
+     - Ready and valid outputs are gated by the synchronized reset at the
+       port, the reset forces clock-gate enables on, and *Interface of the
+       receive reliability engine* gives each reset's latency in edges.
+     - bench run ``resets``
+   * - One sender at 16 records per header with an 8-cycle credit loop has
+       exactly 64 records in flight, and one more cycle of loop drops it to
+       0.44 headers per cycle.
+     - medium
+     - None in the pipeline, which still forwards at a distance of two,
+       because the window bounds the sender. The bound 64 / (n x L) is
+       specified and the test runs within it.
+     - bench run ``single_sender``
+   * - The macro band draws about 2 W/mm2, and with one feed point per bump at
+       50 um the static drop reaches 3.2 to 3.5% against 2.5%.
+     - medium
+     - Straps and feed points are sized from the band's current, the feed
+       points lie along the straps under each bump pad, SRAM power comes from
+       Liberty only, and the drop is run before the grid is frozen.
+     - flow run ``placed IR drop``
+   * - Rail via stacks off the M6 grid close about half of the M6 tracks at
+       each strap column and macro supply stacks another quarter, leaving
+       about 520 straight tracks for 576 pass-through wires.
+     - medium
+     - The macro rows are placed so that their supply stripes fall on M6
+       tracks, with a 9.84 um cell-free corridor between them. The bus tracks
+       are reserved and the bus is routed globally first.
+     - flow run ``pass-through global route``
+   * - The size table left out the hold buffers at 1,184 SRAM inputs, the
+       drivers of 576 long pass-through wires and the 2,048-flop pending set
+       with its picker.
+     - low
+     - They are counted now, and ``ACTIVE_DEPTH`` is set from the synthesized
+       cell count.
+     - flow run ``first synthesis``
+   * - After a core reset alone, senders still in flight carry large sequence
+       numbers, so the engine acknowledges records it never tracked and
+       grants false credit.
+     - high
+     - A core reset clears ``CTRL.ENABLE``, and data and request-to-send
+       descriptors are dropped and counted until configuration sets it.
+     - bench run ``resets``
+   * - Busy senders that keep raising their request edges stay eligible and
+       hold every entry, so pending senders starve.
+     - medium
+     - An entry is evicted after ``RESIDENCY_LIMIT`` cycles while senders are
+       pending, eligible or not.
+     - bench run ``overflow``
+   * - An entry is granted after its eviction write-back has captured the
+       credit edge, so the word written back misses that grant and the credit
+       is granted again later.
+     - high
+     - The entry is ineligible from the cycle in which its write-back starts.
+     - pipeline model, bench run ``hazards``
+   * - The demand of a request-to-send for a resident sender is computed from
+       the stale credit edge in the SRAM word.
+     - high
+     - The request edge is broadcast, and the entry computes the demand from
+       its own credit edge, including a pick in that cycle.
+     - pipeline model, bench run ``hazards``
+   * - A scheduler op waits on a bank that header traffic keeps busy, with no
+       bound on the wait.
+     - medium
+     - After 8 cycles of waiting the pipeline holds every header of that bank
+       at C1 until the op is accepted.
+     - pipeline model, bench run ``hazards``
