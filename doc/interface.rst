@@ -213,9 +213,10 @@ Type 3 is reserved. A reserved descriptor, and a data descriptor whose record
 count is 0 or above 16, is dropped and counted in ``BAD_DESC_COUNT``. It
 produces no response.
 
-While ``CTRL.ENABLE`` is 0, every data and request-to-send descriptor is
-dropped and counted in ``DISABLED_DROP_COUNT``, with no acknowledgment and no
-grant. Configuration descriptors are always carried out. ``CTRL.ENABLE`` is 0
+While ``CTRL.ENABLE`` is 0, every well-formed data and request-to-send
+descriptor is dropped and counted in ``DISABLED_DROP_COUNT``, with no
+acknowledgment and no grant. A descriptor that is both is counted only in
+``BAD_DESC_COUNT``. Configuration descriptors are always carried out. ``CTRL.ENABLE`` is 0
 after a core reset, so a sender whose state was lost in a reset gets neither
 acknowledgments nor grants until software has restored its state words and set
 the bit.
@@ -496,8 +497,10 @@ Throughput and latency
 
 With ``ack_ready`` and ``gnt_ready`` high, the engine takes one header per
 cycle and issues one grant per cycle on a uniform mix of senders. It lowers
-``hdr_ready`` only when the acknowledgment queue or a write buffer could
-overflow, or during a reset.
+``hdr_ready`` when the acknowledgment queue, a write buffer or the queue of
+size-0 grants could overflow, while a descriptor waits at C1 (a distance-one
+wait, a hold for an active-set write-back or admission, or a bank held for a
+scheduler op that has waited 8 cycles), and during a reset.
 
 Let a be the edge at which a data or configuration read descriptor is
 accepted. When it meets no hold and the queue ahead of it is empty,
