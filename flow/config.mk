@@ -1,0 +1,75 @@
+# Settings of the rce flow, by stage; every tool sees them in its environment
+
+export DESIGN = rce
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS = 8
+
+# Views at the slow corner (SS, 0.63 V, 100 C). RVT comes first, so the units
+# come from it, and the macro comes last.
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS = RVT LVT SLVT
+CELL_LIBS = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export MACRO_MASTER = fakeram_256x64
+export SLOW_LIBS = $(CELL_LIBS) $(LIB_DIR)/$(MACRO_MASTER).lib
+export TYPICAL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS)) $(LIB_DIR)/$(MACRO_MASTER).lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+
+# Synthesis. Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop)
+# and latches are barred, so that every flop can be swapped to a scan flop in
+# layout, and flops and clock gates are RVT only. The first two patterns are
+# the kit's own.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+  *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+export SYNTH_SDC = constraints/func.sdc
+export SLVT_MAX_PCT = 32
+
+# Macros are found by master, their role and bank by instance name
+export TRACKER_MACRO_PATTERN = *tracker*
+export STATE_MACRO_PATTERN = *state*
+export MACRO_BANK_REGEX = bank[^0-9]*([0-9]+)
+export FLOP_MASTER_REGEX = ^(DFF|SDF)
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 53
+export PLACED_UTILIZATION_MAX = 70
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 1.08
+export CHANNEL_MIN = 16
+export STRIP_MIN = 12
+export ROW_CORRIDOR = 10
+export RAIL_VIA_KEEPOUT = 0.075
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid: the supply at the typical corner, the macro band's power density
+# and the bumps of each supply; M8 and M9 have 0.4 ohm a square
+export SUPPLY_VOLTS = 0.7
+export IR_DROP_MAX_PCT = 2.5
+export BAND_POWER_DENSITY = 1.9
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export STRAPS_PER_PAD = 4
+export STRAP_SHEET_OHMS = 0.4
+export STRAP_DROP_SHARE = 0.3
+export STRAP_MIN_WIDTH = 0.4
+export M8_PITCH = 16.2
+export RAIL_STACK_CLEARANCE = 0.3
+export STACK_CUT_PITCH = 0.114
+export TOP_LAYER_RES = 0.01
+export INPUT_ACTIVITY = 0.1
+
+# Placement
+export PLACE_DENSITY = 0.6
+export PLACE_SEED = 1
+export SETUP_MARGIN = 0
