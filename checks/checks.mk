@@ -1,0 +1,141 @@
+# rce: the block's own checks of what sign-off does not measure, on the final
+# layout unless CHECK_NETLIST names another netlist. Included by the Makefile.
+
+CHECK_DIR = build/checks
+CHECK_THREADS = 2
+CHECK_NETLIST = $(FLOW_DIR)/final/$(DESIGN).v
+CHECK_CHAINS = $(FLOW_DIR)/scan_stitch/chains.txt
+CHECK_SECONDS = 300
+FLUSH_SECONDS = 300
+XPROP_SECONDS = 300
+
+CELL_MODELS = $(CHECK_DIR)/models/cells.v
+SIM_MODELS = $(CELL_MODELS) checks/fakeram_256x64.v
+
+OWN_CHECKS = scan-flush xprop vt-share full-scan
+
+.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS)) test-own-checks $(addprefix test-check-,$(OWN_CHECKS))
+
+# $(call check_inputs,NAME,FILES): the check NAME fails on a missing file
+check_inputs = for file in $(2); do test -f $$file || { echo "FAIL missing $$file"; echo "RESULT $(1) FAIL missing input"; exit 1; }; done
+
+# $(call script,NAME,COMMAND): a script of the check NAME, within CHECK_SECONDS
+script = timeout --kill-after=10 $(CHECK_SECONDS) $(2) || { status=$$?; \
+  if [ $$status -eq 124 ]; then echo "RESULT $(1) FAIL time-out after $(CHECK_SECONDS) s"; fi; exit $$status; }
+
+# Simulation models of the kit's cells, in all three flavours
+$(CELL_MODELS): checks/cell_models.py checks/netlist.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# Scan flush: every chain shifts a pattern longer than itself from scan_in to
+# scan_out in shift mode
+FLUSH_DIR = $(CHECK_DIR)/scan_flush
+check-scan-flush: $(CELL_MODELS)
+	@rm -rf $(FLUSH_DIR) && mkdir -p $(FLUSH_DIR)
+	@$(call check_inputs,scan_flush,$(CHECK_NETLIST) $(CHECK_CHAINS))
+	@$(call script,scan_flush,python3 checks/scan_flush.py bench --netlist $(CHECK_NETLIST) \
+	  --chains $(CHECK_CHAINS) --models $(SIM_MODELS) --out $(FLUSH_DIR))
+	@$(call simulate,$(FLUSH_DIR)/files.f,scan_flush_tb,$(FLUSH_DIR)/simulation.log,$(FLUSH_SECONDS),$(CHECK_THREADS)) \
+	  || { echo "RESULT scan_flush FAIL the simulation did not finish"; exit 1; }
+	@$(call script,scan_flush,python3 checks/scan_flush.py judge --chains $(CHECK_CHAINS) --log $(FLUSH_DIR)/simulation.log)
+
+# Four-state run from an unknown start: resets, traffic and a reset of each
+# clock alone, on the RTL, the synthesized netlist and the layout's netlist
+XPROP_DIR = $(CHECK_DIR)/xprop
+XPROP_BENCH = tb/rce_xprop_tb.sv
+XPROP_RUNS = rtl synthesized layout
+XPROP_RTL = $(RTL_FILES)
+xprop_files_rtl = $(XPROP_RTL)
+xprop_files_synthesized = $(NETLIST)
+xprop_files_layout = $(CHECK_NETLIST)
+check-xprop: $(CELL_MODELS)
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@$(call check_inputs,xprop,$(XPROP_BENCH) $(foreach run,$(XPROP_RUNS),$(xprop_files_$(run))))
+	@$(foreach run,$(XPROP_RUNS),printf '%s\n' $(SIM_MODELS) $(xprop_files_$(run)) $(XPROP_BENCH) > $(XPROP_DIR)/$(run).f;)
+	@failed=0; for run in $(XPROP_RUNS); do \
+	  echo "$$run: read $$(grep -v '^$(CHECK_DIR)/models\|^checks/' $(XPROP_DIR)/$$run.f | tr '\n' ' ')"; \
+	  if $(call simulate,$(XPROP_DIR)/$$run.f,rce_xprop_tb,$(XPROP_DIR)/$$run.log,$(XPROP_SECONDS),$(CHECK_THREADS)) \
+	    && grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log; then \
+	    echo "$$run: $$(grep '^XPROP cycles' $(XPROP_DIR)/$$run.log | cut -d' ' -f2-)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    summary=$$(grep '^XPROP cycles' $(XPROP_DIR)/$$run.log | cut -d' ' -f2-); \
+	    echo "FAIL $$run: $${summary:-no summary}"; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESULT xprop PASS no unknown control output (runs: $(XPROP_RUNS))"; \
+	else echo "RESULT xprop FAIL $$failed of $(words $(XPROP_RUNS)) runs show an unknown output or did not finish (runs: $(XPROP_RUNS))"; exit 1; fi
+
+# Share of SLVT cells, the specification's limit
+check-vt-share:
+	@$(call check_inputs,vt_share,$(CHECK_NETLIST))
+	@$(call script,vt_share,python3 checks/vt_share.py --netlist $(CHECK_NETLIST) --limit-pct $(SLVT_MAX_PCT))
+
+# Full scan and clock gating
+check-full-scan:
+	@$(call check_inputs,full_scan,$(CHECK_NETLIST))
+	@$(call script,full_scan,python3 checks/full_scan.py --netlist $(CHECK_NETLIST))
+
+# Every check, one line each. Skew at the port registers is left to
+# sign-off's clocks check, which measures it.
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  log=$(CHECK_DIR)/$$check.log; \
+	  $(MAKE) --no-print-directory check-$$check > $$log 2>&1; status=$$?; \
+	  line=$$(grep '^RESULT ' $$log | tail -1 | cut -d' ' -f2-); \
+	  case "$$status:$$line" in \
+	    0:*" PASS "*) passed=$$((passed + 1));; \
+	    *" FAIL "*) failed=$$((failed + 1));; \
+	    *) failed=$$((failed + 1)); line="$$check FAIL ended with status $$status";; \
+	  esac; \
+	  echo "$$line ($$log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bad inputs: each check must fail them on every planted fault
+TEST_DIR = $(CHECK_DIR)/tests
+
+# $(call expect_failure,CHECK,LOG,EXPECTED): after a run whose exit status is in
+# $$status, the check failed and printed every line of EXPECTED
+expect_failure = cat $(2); test -s $(3) || { echo "no expected lines in $(3)"; exit 1; }; \
+  test $$status -ne 0 || { echo "the $(1) check passed a bad input"; exit 1; }; \
+  while read -r line; do grep -qF -- "$$line" $(2) || { echo "the $(1) check missed: $$line"; exit 1; }; done < $(3); \
+  echo "the $(1) check failed the bad input on every planted fault"
+
+test-own-checks: $(addprefix test-check-,$(OWN_CHECKS))
+
+test-check-scan-flush: $(CELL_MODELS)
+	@rm -rf $(TEST_DIR)/scan_flush_bad && mkdir -p $(TEST_DIR)/scan_flush_bad
+	@python3 tests/cases/scan_flush_bad/netlist.py $(TEST_DIR)/scan_flush_bad/rce.v $(TEST_DIR)/scan_flush_bad/chains.txt
+	@$(MAKE) --no-print-directory check-scan-flush CHECK_NETLIST=$(TEST_DIR)/scan_flush_bad/rce.v \
+	  CHECK_CHAINS=$(TEST_DIR)/scan_flush_bad/chains.txt FLUSH_DIR=$(TEST_DIR)/scan_flush_bad/run \
+	  > $(TEST_DIR)/scan_flush_bad.log 2>&1; status=$$?; \
+	  $(call expect_failure,scan flush,$(TEST_DIR)/scan_flush_bad.log,tests/cases/scan_flush_bad/expected.txt)
+
+# The RTL with one reset taken out, by a patch on a copy
+test-check-xprop: $(CELL_MODELS)
+	@rm -rf $(TEST_DIR)/xprop_bad && mkdir -p $(TEST_DIR)/xprop_bad
+	@cp -r rtl $(TEST_DIR)/xprop_bad/rtl
+	@cd $(TEST_DIR)/xprop_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/xprop_bad/ack_reset.patch
+	@$(MAKE) --no-print-directory check-xprop XPROP_RUNS=rtl XPROP_DIR=$(TEST_DIR)/xprop_bad/run \
+	  XPROP_RTL="$(addprefix $(TEST_DIR)/xprop_bad/,$(RTL_FILES))" > $(TEST_DIR)/xprop_bad.log 2>&1; status=$$?; \
+	  $(call expect_failure,four-state,$(TEST_DIR)/xprop_bad.log,tests/cases/xprop_bad/expected.txt)
+
+# Each bad netlist on its own, in one log
+# $(call test_netlists,CHECK,CASE): runs check-CHECK on every netlist of tests/cases/CASE
+test_netlists = rm -f $(TEST_DIR)/$(2).log; mkdir -p $(TEST_DIR); status=1; \
+  for netlist in tests/cases/$(2)/*.v; do \
+    echo "== $$netlist" >> $(TEST_DIR)/$(2).log; \
+    if $(MAKE) --no-print-directory check-$(1) CHECK_NETLIST=$$netlist >> $(TEST_DIR)/$(2).log 2>&1; then status=0; fi; \
+  done; \
+  $(call expect_failure,$(1),$(TEST_DIR)/$(2).log,tests/cases/$(2)/expected.txt)
+
+test-check-vt-share:
+	@$(call test_netlists,vt-share,vt_share_bad)
+
+test-check-full-scan:
+	@$(call test_netlists,full-scan,full_scan_bad)
