@@ -52,19 +52,19 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Power grid: the supply at the typical corner, the macro band's power density
-# and the bumps of each supply; M8 and M9 have 0.4 ohm a square
+# Power grid. The supply is the typical corner's, and the bumps are 16 um pads,
+# each net's 50 um apart. M8 straps run between the rails, between the macros'
+# supply stripes, and packed where there are neither. M8 and M9 have 0.4 ohm a
+# square.
 export SUPPLY_VOLTS = 0.7
 export IR_DROP_MAX_PCT = 2.5
-export BAND_POWER_DENSITY = 1.9
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 export STRAPS_PER_PAD = 4
-export STRAP_SHEET_OHMS = 0.4
-export STRAP_DROP_SHARE = 0.3
-export STRAP_MIN_WIDTH = 0.4
-export M8_PITCH = 16.2
-export RAIL_STACK_CLEARANCE = 0.3
+export M9_WIDTH = 0.96
+export M8_ROW_WIDTH = 0.14
+export M8_MACRO_WIDTH = 0.2
+export M8_PACKED_WIDTH = 0.46
 export STACK_CUT_PITCH = 0.114
 export TOP_LAYER_RES = 0.01
 export INPUT_ACTIVITY = 0.1

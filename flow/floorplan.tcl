@@ -106,43 +106,12 @@ foreach inst $macros {
 
 # Corridor between the rows, across the whole core: no rows there, so no rails
 # and no rail via stacks close the M6 tracks that the pass-through bus takes
-# across the band, and M8 straps run in it
+# across the band
 set corridor_lx $core_lx
 set corridor_ux $core_ux
 set corridor_ly [expr {$lower_y + $macro_height}]
 set corridor_uy $upper_y
-
-# Grid sizing. Each bump feeds a square one bump pitch P wide, I = j P^2,
-# through a mesh of M9 straps (north-south) and M8 straps (east-west) whose
-# sheet resistances are R p / w. From a pad of half-width a the drop to the
-# edge of the square is about I R_mesh ln(b / a) / (2 pi), with b = P / sqrt(pi)
-# and R_mesh the geometric mean of the two layers; the straps take a share of
-# the drop limit. M9 has STRAPS_PER_PAD straps of each net under every pad.
-set density [expr {$::env(BAND_POWER_DENSITY) / $::env(SUPPLY_VOLTS) * 1e-6}]
-set budget [expr {$::env(IR_DROP_MAX_PCT) / 100.0 * $::env(SUPPLY_VOLTS) * $::env(STRAP_DROP_SHARE)}]
-set bump $::env(BUMP_PITCH)
-set current [expr {$density * $bump ** 2}]
-set spread [expr {log($bump / sqrt(acos(-1)) / ($::env(BUMP_PAD) / 2.0)) / (2 * acos(-1))}]
-set m9_pitch [expr {floor($::env(BUMP_PAD) / $::env(STRAPS_PER_PAD) / 0.08) * 0.08}]
-set m8_pitch $::env(M8_PITCH)
-set strap_width [expr {$::env(STRAP_SHEET_OHMS) * sqrt($m8_pitch * $m9_pitch) * $current * $spread / $budget}]
-# Straps stay under 1 um, where M8 and M9 would need 1 um of space to long
-# neighbours
-set strap_width [expr {min(0.96, max($::env(STRAP_MIN_WIDTH), ceil($strap_width / 0.08) * 0.08))}]
-
-# M8 straps run over the whole core in bands without rows: a stack from a rail
-# to M9 can't pass an M8 strap, so no rail may run under one or close beside
-# it. Such straps stay under 0.5 um, where M8 would need 0.5 um of space to
-# long neighbours and the rails would have to move further off. Over the
-# macros, where there are no rails, M8 straps of full width lie between them.
-set rail_strap_width 0.48
-set band_rows [expr {int(ceil(($rail_strap_width + 2 * $::env(RAIL_STACK_CLEARANCE)) / $row_height))}]
-set band_height [expr {$band_rows * $row_height}]
 cut_rows $core_lx $corridor_ly $core_ux $corridor_uy
-set m8_offset [expr {round(($m8_pitch / 4 - $band_height / 2) / $row_height) * $row_height + $band_height / 2}]
-for {set centre [expr {$core_ly + $m8_offset}]} {$centre < $core_uy} {set centre [expr {$centre + $m8_pitch / 2}]} {
-    cut_rows $core_lx [expr {$centre - $band_height / 2}] $core_ux [expr {$centre + $band_height / 2}]
-}
 
 # Taps; rows are cut around the macros by the halo
 tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
@@ -280,11 +249,6 @@ puts $report [format "strip_um %.3f" $strip]
 puts $report [format "rows_um %.3f %.3f" $lower_y $upper_y]
 puts $report [format "corridor_um %.3f %.3f %.3f %.3f" $corridor_lx $corridor_ly $corridor_ux $corridor_uy]
 puts $report [format "pt_tracks_free %d" [llength $free_tracks]]
-puts $report [format "strap_width_um %.3f" $strap_width]
-puts $report [format "m9_pitch_um %.3f" $m9_pitch]
-puts $report [format "m8_pitch_um %.3f" $m8_pitch]
-puts $report [format "m8_rail_strap_um %.3f %.3f" $rail_strap_width $m8_offset]
-puts $report [format "m8_band_rows %d" $band_rows]
 puts $report [format "west_strip_um %.3f %.3f %.3f %.3f" {*}$west_strip]
 puts $report [format "east_strip_um %.3f %.3f %.3f %.3f" {*}$east_strip]
 close $report

@@ -71,7 +71,34 @@ foreach net {VDD VSS} shift {0 0.5} {
     if {![regexp {Worstcase IR drop: ([-0-9.e]+) V} $text -> drop]} {
         error "no worst drop in the report for $net"
     }
-    puts $summary [format "%s feed_points %d drop_mv %.2f drop_pct %.3f" $net [llength $points] [expr {$drop * 1000}] [expr {100 * $drop / $::env(SUPPLY_VOLTS)}]]
+    set drop_pct($net) [expr {100 * $drop / $::env(SUPPLY_VOLTS)}]
+    puts $summary [format "%s feed_points %d drop_mv %.2f drop_pct %.3f" $net [llength $points] [expr {$drop * 1000}] $drop_pct($net)]
+
+    # Worst pin
+    set in [open $stage_dir/$net.voltage.csv]
+    gets $in
+    set worst {}
+    while {[gets $in line] >= 0} {
+        lassign [split $line ,] inst term layer x y pin_volts
+        set pin_drop [expr {abs($volts($net) - $pin_volts)}]
+        if {$worst eq "" || $pin_drop > [lindex $worst 0]} {
+            set worst [list $pin_drop $x $y $inst/$term]
+        }
+    }
+    close $in
+    if {$worst eq ""} {
+        error "no pin voltages for $net"
+    }
+    puts $summary [format "%s worst_pin_mv %.2f at %.1f %.1f %s" $net [expr {1000 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
 }
 close $sources
 close $summary
+
+# A net over the limit fails the stage. Its figures are kept under another
+# name, so that make runs the stage again.
+foreach net {VDD VSS} {
+    if {$drop_pct($net) > $::env(IR_DROP_MAX_PCT)} {
+        file rename -force $stage_dir/ir.txt $stage_dir/ir_failed.txt
+        error [format "%s drops %.2f %%, over the %s %% limit" $net $drop_pct($net) $::env(IR_DROP_MAX_PCT)]
+    }
+}
