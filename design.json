@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=resets",

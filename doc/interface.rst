@@ -366,7 +366,7 @@ Grants
 ~~~~~~
 
 A sender with nonzero demand is either resident in the active set or pending.
-The active set has 64 entries, each holding one sender. A resident sender is
+The active set has 32 entries, each holding one sender. A resident sender is
 eligible when its grant size is above zero:
 
 - space for the limit: 4 x (L + 1) minus the signed difference G - C, where a
