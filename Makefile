@@ -14,7 +14,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export RTL_FILES FLOW_SDC
 export FLOORPLAN_REPORT = $(FLOW_DIR)/floorplan/floorplan.txt
 
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch detail_place \
+.PHONY: ci ci-function ci-self-test all synth floorplan pdn scan_swap place scan_stitch detail_place \
   pt_route ir image equiv early check-floorplan test-check-floorplan cell-mix kit-update ci-flow clean-flow scratch
 
 all: detail_place cell-mix pt_route ir image check-floorplan kit-update
@@ -120,3 +120,21 @@ view-%: $(FLOW_DIR)/%/$(DESIGN).odb
 scratch:
 	@mkdir -p $(FLOW_DIR)/scratch
 	STAGE_INPUT=$(FLOW_DIR)/$(FROM)/$(DESIGN).odb STAGE_DIR=$(FLOW_DIR)/scratch $(call layout,$(SCRIPT),$(FLOW_DIR)/scratch/scratch.log)
+# Continuous integration, the README's test command: the bench and mutants on
+# the RTL, the flow through placement with its checks, and the own checks seen
+# failing on their bad inputs
+CI_STEPS = function flow self-test
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then pass=$$((pass + 1)); echo "ci: $$step passed"; \
+	  else fail=$$((fail + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+ci-self-test: test-check-floorplan test-own-checks
+
+include flow/backend.mk
+include checks/checks.mk
+include model/model.mk

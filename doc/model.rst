@@ -5,7 +5,7 @@ The engine's main job is ordering. Records, requests and grants cross a lossy
 network, and inside the block the header pipeline reads a sender's state word
 in C1 and writes it back in C5, while the grant scheduler owns the credit edge
 and demand of resident senders and moves them to and from the same memory.
-We checked both levels in Murphi before the RTL was written, with one model of
+We checked both levels in Murphi while the RTL was being written, with one model of
 the messages (``model/rce_messages.m``) and one of the pipeline and scheduler,
 cycle by cycle (``model/rce_pipeline.m``).
 
