@@ -507,8 +507,13 @@ accepted. When it meets no hold and the queue ahead of it is empty,
 ``ack_valid`` for its response is first high in the cycle after edge a + 6, so
 with ``ack_ready`` high the response is taken at edge a + 7. On a uniform mix
 of senders with ``ack_ready`` high, the response is taken by edge a + 9.
-A descriptor for the sender of the descriptor just before it waits one cycle. A header for a sender whose active-set entry is being written back
-or admitted waits until that ends.
+A descriptor for the sender of the descriptor just before it waits one cycle.
+A descriptor for a sender whose active-set entry is being written back or
+admitted waits until that ends. A configuration access to a state word counts
+as a descriptor for the sender that it addresses. It also waits at C1 for the
+scheduler to confirm that the sender is not resident (or to write its entry
+back): at least one cycle, and more while other descriptors pass C4. Its
+response is therefore taken at edge a + 8 at the earliest.
 
 One sender is bounded by its credit loop. With n records per descriptor, a
 64-record window and a loop of L cycles from the acceptance of a header,
