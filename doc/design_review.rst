@@ -5,8 +5,12 @@ The plan of the receive reliability engine was reviewed by reading. Concrete
 cases were worked through it step by step and its budgets were recomputed, and
 only faults that could be shown with a failing case were kept. The plan was
 changed for each of them. The first ten rows come from the review of the first
-plan, and the last five from a second review of the revised plan. Each row
-names the bench run, Murphi model or flow run that covers it.
+plan, and the next five from a second review of the revised plan. The last four
+are faults that the pipeline model found in the scheduler port as first
+specified, and the plan was changed for them in the same way. Each row names
+what covers it, which is a run of the testbench by its ``+test`` name (the two
+random mixes run with ``+seed=1`` and ``+seed=2``), a Murphi model, or a flow
+run by its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +28,9 @@ names the bench run, Murphi model or flow run that covers it.
      - Retirement is decided from the entry's demand when the write-back is
        made, and nonzero demand cancels it. A waiting scheduler op holds that
        sender's headers at C1.
-     - pipeline model, bench run ``hazards``
+     - pipeline model; bench run ``hazards`` (request-to-send during
+       retirement, and the model's trace of two requests on consecutive
+       cycles)
    * - A header's full-word write, with a resident sender's stale credit edge,
        waits in the write buffer while the scheduler's write-back puts the new
        credit edge straight into the macro. The buffer then drains the old
@@ -33,7 +39,8 @@ names the bench run, Murphi model or flow run that covers it.
      - One ordered write buffer per macro serves both streams, every read
        checks it youngest entry first, and an op is in flight until its write
        is in the buffer.
-     - pipeline model, bench run ``hazards``
+     - pipeline model; bench run ``hazards`` (scheduler and header ops on one
+       bank) and the ``random`` runs
    * - Demand is added into a 12-bit field, so requests of 3,000 and 2,000
        records wrap to 904, a duplicated request counts twice, and a lost
        final grant is never recovered.
@@ -41,7 +48,9 @@ names the bench run, Murphi model or flow run that covers it.
      - A request carries an absolute request edge, demand becomes the larger
        of D and E - G saturated at 4,095, and a request that adds nothing is
        answered with a zero-size grant.
-     - message model, bench runs ``window`` and ``overflow``
+     - message model; bench runs ``window`` (request-to-send example, lost
+       grant) and ``hazards`` (duplicated and reordered requests). No run
+       drives a request past the saturation at 4,095 yet.
    * - A configuration write restarts a resident sender, but its entry keeps a
        credit edge of 1,000 against a base of 0 and is never eligible again. A
        read returns the stale SRAM credit edge.
@@ -49,7 +58,8 @@ names the bench run, Murphi model or flow run that covers it.
      - A configuration access to a resident sender's state word first evicts
        the entry, then works on the word, and sets the pending bit if demand
        remains.
-     - bench run ``configuration``
+     - pipeline model; bench run ``config`` (reads of a resident sender, write
+       to a resident sender)
    * - A request from a sender that is not resident takes a freed entry ahead
        of pending senders without bound, and a pending sender's own request
        takes an entry while its pending bit stays set, so it is admitted twice.
@@ -57,7 +67,8 @@ names the bench run, Murphi model or flow run that covers it.
      - C4 allocates only while the pending set is empty and no admission is
        under way, and sets the pending bit otherwise. Every allocation clears
        the pending bit.
-     - pipeline model, bench run ``overflow``
+     - pipeline model; bench run ``overflow`` (admission order with every
+       entry taken)
    * - ``hdr_ready`` falls one edge after the synchronized reset, so a transfer
        completes while the logic is in reset, and the dp sideband clears from
        the third or fourth edge, not the second.
@@ -65,7 +76,8 @@ names the bench run, Murphi model or flow run that covers it.
      - Ready and valid outputs are gated by the synchronized reset at the
        port, the reset forces clock-gate enables on, and *Interface of the
        receive reliability engine* gives each reset's latency in edges.
-     - bench run ``resets``
+     - bench runs ``resets`` and ``passthru`` (pass-through resets at every
+       phase of ``dp_clk``)
    * - One sender at 16 records per header with an 8-cycle credit loop has
        exactly 64 records in flight, and one more cycle of loop drops it to
        0.44 headers per cycle.
@@ -73,57 +85,106 @@ names the bench run, Murphi model or flow run that covers it.
      - None in the pipeline, which still forwards at a distance of two,
        because the window bounds the sender. The bound 64 / (n x L) is
        specified and the test runs within it.
-     - bench run ``single_sender``
+     - bench run ``single`` (440 headers per 1,000 cycles over a loop of 9.1
+       cycles, at its bound)
    * - The macro band draws about 2 W/mm2, and with one feed point per bump at
        50 um the static drop reaches 3.2 to 3.5% against 2.5%.
      - medium
      - Straps and feed points are sized from the band's current, the feed
        points lie along the straps under each bump pad, SRAM power comes from
        Liberty only, and the drop is run before the grid is frozen.
-     - flow run ``placed IR drop``
+     - flow run in runs/grid_ir.rst (1.84% on VDD and 1.96% on VSS, estimate).
+       Sign-off's drop has not been run yet.
    * - Rail via stacks off the M6 grid close about half of the M6 tracks at
        each strap column and macro supply stacks another quarter, leaving
        about 520 straight tracks for 576 pass-through wires.
      - medium
      - The macro rows are placed so that their supply stripes fall on M6
-       tracks, with a 9.84 um cell-free corridor between them. The bus tracks
-       are reserved and the bus is routed globally first.
-     - flow run ``pass-through global route``
+       tracks, with a cell-free corridor of about 10 um (10.032 um as built)
+       between them. The bus tracks are reserved and the bus is routed first.
+     - flow runs in runs/placement.rst (742 free tracks),
+       runs/passthru_route.rst (no overflow) and runs/routing.rst (79.8% of
+       the long wire on M6)
    * - The size table left out the hold buffers at 1,184 SRAM inputs, the
        drivers of 576 long pass-through wires and the 2,048-flop pending set
        with its picker.
      - low
      - They are counted now, and ``ACTIVE_DEPTH`` is set from the synthesized
        cell count.
-     - flow run ``first synthesis``
+     - flow run in runs/first_synthesis.rst (51,754 cells at 32 entries)
    * - After a core reset alone, senders still in flight carry large sequence
        numbers, so the engine acknowledges records it never tracked and
        grants false credit.
      - high
      - A core reset clears ``CTRL.ENABLE``, and data and request-to-send
        descriptors are dropped and counted until configuration sets it.
-     - bench run ``resets``
+     - message model; bench run ``resets`` (senders with large sequence
+       numbers)
    * - Busy senders that keep raising their request edges stay eligible and
        hold every entry, so pending senders starve.
      - medium
      - An entry is evicted after ``RESIDENCY_LIMIT`` cycles while senders are
        pending, eligible or not.
-     - bench run ``overflow``
+     - bench run ``overflow`` (rotation after ``RESIDENCY_LIMIT``)
    * - An entry is granted after its eviction write-back has captured the
        credit edge, so the word written back misses that grant and the credit
        is granted again later.
      - high
      - The entry is ineligible from the cycle in which its write-back starts.
-     - pipeline model, bench run ``hazards``
+     - pipeline model; bench runs ``hazards`` and ``overflow`` (eviction after
+       ``IDLE_LIMIT``)
    * - The demand of a request-to-send for a resident sender is computed from
        the stale credit edge in the SRAM word.
      - high
      - The request edge is broadcast, and the entry computes the demand from
        its own credit edge, including a pick in that cycle.
-     - pipeline model, bench run ``hazards``
+     - pipeline model; bench runs ``hazards`` (the model's traces of repeated
+       requests) and ``window`` (request-to-send example)
    * - A scheduler op waits on a bank that header traffic keeps busy, with no
        bound on the wait.
      - medium
      - After 8 cycles of waiting the pipeline holds every header of that bank
        at C1 until the op is accepted.
-     - pipeline model, bench run ``hazards``
+     - pipeline model; bench run ``hazards`` (admission into a busy bank, and
+       an admission under data in every cycle)
+   * - A request-to-send for A is followed one cycle later by a write of A's
+       state word. ``evict_done`` is given at C1 because A is not yet
+       resident, the request then allocates A's entry at its C4, and the write
+       reaches C4 with A resident, so the entry keeps the old credit edge and
+       demand.
+     - high
+     - A configuration access must not meet an entry allocated behind its
+       eviction. The model holds the access at C1 while an older op of the
+       same sender is between C2 and C4. The RTL instead turns such an op's
+       allocation into a pending bit while ``evict_req`` is raised and for two
+       cycles after ``evict_done``.
+     - pipeline model (the hold at C1); bench runs ``hazards`` (the model's
+       trace) and ``config`` (reads and writes of a resident sender)
+   * - Data for A is followed by a write giving B demand and by data for A
+       two and five cycles later. B's admission read is accepted while the
+       bank's buffer is full and takes a C5 write, the read stops the drain,
+       and the buffer overflows.
+     - high
+     - An admission read, like a header read at C1, is accepted only when the
+       buffer can take that cycle's C5 write without draining.
+     - pipeline model; bench run ``hazards`` (the model's trace, and a request
+       with a full write buffer)
+   * - A write giving A demand is followed six cycles later by a write of A's
+       word with no demand. ``hold_sender`` does not hold the second write
+       during A's admission, so it reads the old word and meets the new entry
+       at C4.
+     - high
+     - ``hold_sender`` holds a configuration access to the addressed sender's
+       state word like any op of that sender.
+     - pipeline model; bench run ``hazards`` (the model's trace at distances
+       of 1 to 12 cycles, also behind another admission)
+   * - A request-to-send for A to G + 1 is followed one cycle later by data
+       for A. With ``sop_wdata`` held from the rise of ``sop_valid``, the
+       retirement write-back carries the base from before the data's C4, so
+       the base moves back. With two requests instead, the added demand is
+       lost with the entry.
+     - high
+     - The write-back carries the entry's word as it is in the accept cycle,
+       the retirement is decided there and cancelled if demand came back, and
+       the entry is not picked from the rise of ``sop_valid``.
+     - pipeline model; bench run ``hazards`` (the model's two traces)

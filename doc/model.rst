@@ -209,10 +209,14 @@ credit edge at the start. Each trace is a case for the testbench.
      - With ``sop_wdata`` held from the rise of ``sop_valid``, the retirement write-back carries the base and demand from before the second descriptor's C4. The base moves back, or the added demand is lost with the entry.
      - The write-back carries the entry's word as it is in the accept cycle, and the retirement is decided there and cancelled if the demand is nonzero. The entry is not picked from the rise of ``sop_valid``.
 
-The first decision lengthens the wait of a configuration access behind a
-header of the same sender from one cycle to up to three, plus the write-back
-if that header gave the sender an entry. The model also settled three smaller
-points:
+The RTL closes the first fault another way, which the model does not check.
+The scheduler gives ``evict_done`` from a registered check made in a cycle
+with no broadcast at C4, and for three cycles after it a request-to-send for
+that sender sets its pending bit instead of allocating an entry. A request
+ahead of the configuration access therefore leaves the sender pending with
+its demand in the state word, where the access finds it. The bench's
+``hazards`` run holds the trace of the first row as a directed case. The
+model also settled three smaller points:
 
 - A header does not issue its C1 read while the buffer is full and C5
   writes, or the buffer overflows (request-to-send for A with edge G + 1,

@@ -14,9 +14,11 @@ clock.
 The engine is one flat block on ASAP7 at 800 MHz, with 16 single-port SRAMs
 (``fakeram_256x64``, typical view only) and about 50,000 cells. Its ports,
 descriptors, registers and resets are specified in *Interface of the receive
-reliability engine*, called the interface page below. A figure marked as an
-estimate comes from this plan's own arithmetic, and runs/ holds the measured
-figures.
+reliability engine*, called the interface page below. The flow now fixes the
+die, the macro band, the pins, the power grid and the active-set depth, and
+each such figure below names the run record in runs/ that it comes from. A
+figure marked as an estimate comes from this plan's own arithmetic or rests on
+the typical-only SRAM model.
 
 Units
 -----
@@ -35,7 +37,7 @@ Module                Job
 The SRAM, the clock gate (ICGx1 with its test enable on ``scan_en``) and the
 reset synchronizer sit behind the wrappers ``rce_sram_256x64``,
 ``rce_clock_gate`` and ``rce_sync``. The package ``rce_pkg`` holds the field
-positions, the op kinds and ``ACTIVE_DEPTH_DEFAULT = 64``.
+positions, the op kinds and ``ACTIVE_DEPTH_DEFAULT = 32``.
 
 Memories
 --------
@@ -93,8 +95,11 @@ state word or bitmap word counts as an op of the sender that it addresses, here
 and in the holds of the scheduler port, and an op that writes nothing counts as
 in flight until the end of its C5.
 
-Besides the distance-one stall, the scheduler can hold ops at C1 by sender,
-by bank after 8 cycles of waiting, and for an eviction (see Scheduler port).
+Besides the distance-one stall, an op is held at C1 while the write buffer of
+its bank is full and takes a C5 write in that cycle, because its read would
+stop the drain and the buffer would overflow. The scheduler can also hold ops
+at C1 by sender, by bank after 8 cycles of waiting, and for an eviction (see
+Scheduler port).
 
 The intake lowers ``hdr_ready`` only when a write buffer, the acknowledgment
 queue or the scheduler's queue of zero-size grants could really overflow. It
@@ -106,8 +111,10 @@ its write is in the write buffer, except header after header, which forwards.
 Grant scheduler
 ---------------
 
-The active set has ``ACTIVE_DEPTH`` entries, 64 planned and 32 to 96 allowed,
-set after the first synthesis to bring the cell count nearest 50,000. Each
+The active set has ``ACTIVE_DEPTH`` entries, and the specification allows 32
+to 96. The first synthesis came to 51,754 cells at 32 entries and 72,043 at
+64, about 630 cells an entry, so the smallest depth allowed is the one nearest
+50,000 cells, and ``ACTIVE_DEPTH`` is 32 (runs/first_synthesis.rst). Each
 entry holds a sender ID with its credit edge G, demand D, base B, consumed edge
 C and limit code L, and a flag for an owed zero-size grant.
 
@@ -134,31 +141,38 @@ sender ID with a read of its state word. Every admission clears the pending
 bit, and one that reads a zero demand allocates nothing.
 
 An entry leaves the active set by a write-back of its state word in four
-cases. It retires when D is 0 and no zero-size grant is owed. It is evicted
+cases. It retires when D is 0 and it owes no zero-size grant. It is evicted
 when a sender is pending and the entry has been ineligible for ``IDLE_LIMIT``
 consecutive cycles, or resident for ``RESIDENCY_LIMIT`` cycles, eligible or
 not, so busy senders cannot hold every entry while others starve. After these
 two evictions the sender becomes pending again if its D is nonzero. The fourth
-case is a configuration access (below).
+case is a configuration access (below). An eviction of any kind starts only
+while the zero-size-grant queue has room, since it may leave such a grant to
+send.
 
-A write-back freezes its entry from the cycle in which the scheduler starts it.
-The frozen entry is never picked, but it still applies the broadcasts of ops of
-its sender that had passed C1 before ``hold_valid`` stopped the rest. The
-pipeline accepts the write only when none of those ops is left, so the word
-that it takes at the accept edge holds every grant and every request. The
-outcome is decided at that edge. A retirement is cancelled, and the entry stays
-and thaws, if D is nonzero or a zero-size grant is owed. An eviction that meets
-an owed zero-size grant is cancelled in the same way and started again once the
-grant has gone, so that the grant is not lost. Otherwise the entry is freed at
-that edge. The scheduler has one op outstanding at a time, a configuration
-eviction first, and otherwise write-backs and admissions take turns.
+A write-back freezes its entry from the cycle in which ``sop_valid`` rises.
+The frozen entry is never picked, but it still applies the broadcasts of ops
+of its sender that had passed C1 before ``hold_valid`` stopped the rest. The
+pipeline accepts the write only when none of those ops is left, and
+``sop_wdata`` follows the entry up to that edge, so the word written holds
+every grant and every request. The outcome is decided at the accept edge. A
+retirement is cancelled there, and the entry stays and thaws, if D is nonzero
+or a zero-size grant is owed. An eviction always goes through, and if the entry
+owes a zero-size grant at that edge, the grant is queued with the credit edge
+just written. The entry is then freed. The scheduler has one op outstanding at
+a time, a configuration eviction first, and otherwise write-backs and
+admissions take turns.
 
 A configuration access to a state word waits at C1 with ``evict_req`` raised.
 A resident sender's entry is written back as above, and ``evict_done`` follows
-once its write is in the write buffer. The access then works on the SRAM word
-and at C4 broadcasts the word's values after the access (kind 2), which sets
-the pending bit if the demand is nonzero. Configuration thus never sees or
-leaves a stale credit edge.
+one cycle after the sender is seen to be neither resident nor in a scheduler
+op. Older ops of the same sender can still reach C4 in the two cycles after
+that, so while ``evict_req`` is raised for a sender, and for two cycles after
+``evict_done``, a request-to-send of that sender that would take a free entry
+sets its pending bit instead. The access then works on the SRAM word and at C4
+broadcasts the word's values after the access (kind 2), which sets the pending
+bit if the demand is nonzero. Configuration thus never sees or leaves a stale
+credit edge.
 
 Scheduler port
 --------------
@@ -167,7 +181,7 @@ The header pipeline (``rce_sender_state`` and the units around it) and
 ``rce_grant_sched`` meet at this port, on ``core_clk``. A broadcast is made in
 the cycle in which an op's C4 logic runs, and the scheduler applies it at the
 edge that ends that cycle. Directions are the scheduler's, and its parameter
-``ACTIVE_DEPTH`` defaults to 64.
+``ACTIVE_DEPTH`` defaults to ``ACTIVE_DEPTH_DEFAULT``.
 
 =========================== === ===== ==========================================================
 Signal                      Dir Width Meaning
@@ -201,7 +215,7 @@ Signal                      Dir Width Meaning
 ``hold_sender``             out 11    sender held
 ``evict_req``               in  1     a configuration op on the state word of ``evict_sender`` waits at C1
 ``evict_sender``            in  11    sender to evict
-``evict_done``              out 1     ``evict_sender`` is not resident and its write-back, if any, is in the write buffer
+``evict_done``              out 1     ``evict_sender`` is neither resident nor in a scheduler op, so its write-back, if any, is in the write buffer
 ``gnt_valid``               out 1     grant link, from the scheduler's own two-entry skid buffer
 ``gnt_ready``               in  1     grant link
 ``gnt_data``                out 64    grant descriptor
@@ -220,25 +234,43 @@ Broadcast                                                       Action
 data, resident                                                  the entry takes ``bc_base``, ``bc_consumed`` and ``bc_limit``
 request-to-send, resident                                       want = E - G' as a signed difference clamped to 0 to 4,095, D = max(D', want), and a zero-size grant is owed if D stays D'
 kind 2, resident                                                cannot happen, because the entry was evicted first, and an assertion flags it
-request-to-send, ``bc_adds``, ``bc_demand`` > 0, not resident   allocate a free entry with ``bc_base``, ``bc_consumed``, ``bc_credit``, ``bc_demand`` and ``bc_limit`` if the pending set is empty, no admission is under way and an entry is free, else set the pending bit
+request-to-send, ``bc_adds``, ``bc_demand`` > 0, not resident   allocate a free entry with ``bc_base``, ``bc_consumed``, ``bc_credit``, ``bc_demand`` and ``bc_limit`` if the pending set is empty, no admission is under way, an entry is free and no configuration eviction of this sender is under way, else set the pending bit
 request-to-send, no ``bc_adds``, not resident                   put a zero-size grant with credit edge ``bc_credit`` into the zero-size-grant queue, which drains into the grant link ahead of picks
 kind 2, ``bc_demand`` > 0, not resident                         set the pending bit
 =============================================================== ==================================================================
 
 The pipeline keeps these rules.
 
-- It accepts a scheduler op only when no op of ``sop_sender`` has passed C1
-  and not yet put its writes into the write buffers, and when the bank
-  port (read) or the write buffer (write) has room.
-- It holds at C1 every op of ``hold_sender`` while ``hold_valid`` is high, and
-  every op of bank ``sop_sender[2:0]`` while ``sop_starved`` is high, and it
-  gives the starved op the port.
+- It accepts a scheduler op only when no op on the state word of
+  ``sop_sender`` is between C2 and C5, and never during the reset sweep. A
+  write-back also needs a cycle in which no C5 write enters that bank's buffer
+  and, if the buffer is full, no header read of the bank. An admission read
+  needs the bank's read port and a buffer that can take that cycle's C5 write
+  without draining.
+- It holds at C1 every op of ``hold_sender`` while ``hold_valid`` is high,
+  configuration accesses to that sender's words included, and every op of bank
+  ``sop_sender[2:0]`` while ``sop_starved`` is high, and it gives the starved
+  op the port.
 - For a configuration access to a state word it raises ``evict_req`` at C1 and
   holds the op there until ``evict_done``. At its C4 it broadcasts kind 2 with
   the word's values after the access.
 - Every read of a state word, by a header op or an admission, sees the write
   buffer, youngest entry first. Write-backs and header writes of one bank go
   through one ordered buffer.
+
+The pipeline model (*Model checking of the ordering rules*, section Findings and
+decisions) found four faults in this port as first specified, and the rules
+above carry its decisions: the admission read waits for room in the write
+buffer, ``hold_sender`` holds configuration accesses too, the write-back takes
+the entry's word at the accept edge with the entry frozen from the rise of
+``sop_valid``, and a configuration access never meets an entry that was
+allocated behind its eviction. For the last one the model holds the access at
+C1 while an older op of the same sender is between C2 and C4, whereas the RTL
+lets the access go and turns that op's allocation into a pending bit, as
+described above. The model checks only its own form, so the RTL's form rests
+on the bench's ``hazards`` run, which replays the model's trace. The model also
+raises no eviction for an entry that owes a zero-size grant, so the grant
+queued at an eviction is covered by the bench alone.
 
 Clocks, modes and resets
 ------------------------
@@ -272,10 +304,11 @@ the exact edges and the minimum pulse of 4 cycles.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop, stitched by location after the first global
-placement into 18 chains. Chains 0 to 15 are on ``core_clk`` with about 710
-flops each, and chains 16 and 17 hold the 1,152 pass-through flops, so no chain
-mixes clocks (estimate). ``scan_en`` gets its own buffer tree.
+Every flop is a scan flop. The flow swaps each flop for its scan twin after the
+floorplan and stitches the chains by location after the first global
+placement. Chains 0 to 15 are on ``core_clk`` with 690 to 692 flops each, and
+chains 16 and 17 hold the 1,154 flops on ``dp_clk``, 577 each, so no chain
+mixes clocks (runs/placement.rst). ``scan_en`` gets its own buffer tree.
 
 Clock gates sit on the active-set entries, the pending set, the pipeline
 registers and the acknowledgment queue, with ``scan_en`` as their test enable
@@ -286,26 +319,32 @@ of cells.
 Size
 ----
 
-We expect about 52,000 cells at synthesis, 12,500 of them flops, with about
-27,000 in the grant scheduler at 64 entries and 6,000 in the pending set and
-its picker (estimate). Hold buffers at the 1,184 SRAM inputs add 2,400 to 5,900
-cells in layout. The die follows from the specification's 53% starting
-utilization of cells and macros at 1.5:1.
+The first synthesis gives the figures below (runs/first_synthesis.rst). We had
+estimated 52,000 cells with 12,500 flops.
 
-=============================== =========================== ==========
-Item                            Arithmetic                  Area, um2
-=============================== =========================== ==========
-flops (``SDFHx1``)              12,500 x 0.3645             4,560
-other cells                     39,500 x about 0.08         3,160
-macros                          16 x 16.72 x 42.0           11,236
-core at 53%                     18,956 / 0.53               35,770
-=============================== =========================== ==========
+=============================== ===================
+Figure                          First synthesis
+=============================== ===================
+standard cells                  51,754
+flops                           12,210
+clock gates                     336
+standard-cell area              7,743.0 um2
+macro area, 16 x 16.72 x 42.0   11,235.8 um2
+RVT, LVT, SLVT                  86.3, 6.9 and 6.8%
+=============================== ===================
 
-A core of 35,770 um2 at 1.5:1 is 231.6 by 154.4 um. We round the core to 231.93
-by 153.90 um (4,295 sites of 0.054 um and 570 rows of 0.27 um), which gives
-53.1%. The die adds 1.08 um on every side for the pins and is 234.09 by 156.06
-um, exactly 1.5:1. The hold buffers later raise the utilization to about 54%
-(estimate).
+The floorplan stage derives the die from these areas at the specification's
+53% starting utilization and 1.5:1. It solves for a die of that aspect with a
+margin of 2.16 um on every side for the pins, then rounds the core to whole
+row pairs and sites. The core is 233.010 by 153.900 um (4,315 sites of
+0.054 um and 570 rows of 0.27 um), and the die is 237.330 by 158.220 um,
+exactly 1.5:1, at 52.92% starting utilization (runs/placement.rst).
+
+Layout adds taps, repair buffers and the hold buffers. The detailed placement
+on the frozen grid holds 62,109 cells (9,197.3 um2), 57.0% of the core with the
+macros (runs/grid_ir.rst). The hold buffers at the 1,184 SRAM inputs are still
+an estimate of 2,400 to 5,900 cells, and every input port needs some too
+(runs/clock_tree.rst).
 
 Floorplan
 ---------
@@ -324,109 +363,125 @@ Floorplan
 
 The macros form a band along the south edge in two rows of eight, unrotated so
 that their M4 pins stay on a vertical edge. The tracker macros are mirrored
-(MY) and the state macros are not (R0). Each of the four columns is a
-tracker macro with its pins facing east, a 16.0 um channel and a state macro
-with its pins facing west. A column is 16.72 + 16.00 + 16.72 = 49.44 um wide,
-and the columns abut back to back, so the band is 197.76 um wide. Bank b sits
-in the upper row and bank b + 4 below it, so both bank pairs of a column share
-its channel, which holds their address and data registers and write buffers
-(about a third full, estimate). The bank data runs vertically on M5 and M7
-over the macros of its column, which their obstructions leave free.
+(MY) and the state macros are not (R0). Each of the four columns is a tracker
+macro with its pins facing east, a channel and a state macro with its pins
+facing west, and the columns abut back to back. The flow gives each end strip
+at least 12 um and the channels what is left, rounded down to sites, so the
+channels are 18.738 um wide and the strips 12.096 um (runs/placement.rst). A
+column is 16.72 + 18.738 + 16.72 = 52.178 um wide, the band is 208.712 um wide,
+and it starts at x = 14.256 um. Bank b sits in the upper row and bank b + 4
+below it, so both bank pairs of a column share its channel, which holds their
+address and data registers and write buffers. The bank data runs vertically on
+M5 and M7 over the macros of its column, which their obstructions leave free.
 
-The rows are 51.84 um apart, origin to origin. That distance is a multiple of
-the M6 pitch (810 x 0.064 um), of the M4 pitch and of the row height (192 x
-0.27 um). With the lower row's origin at y = 1.248 um in die coordinates, every
-M4 supply stripe of both rows is centred on an M6 track and every M4 pin on an
-M4 track. The cell-free corridor between the rows is 51.84 - 42.0 = 9.84 um,
-and the band is 2 x 42.0 + 9.84 = 93.84 um high. The band starts at x = 18.144
-um, which leaves a strip of about 17 um at each end. Stage one of the pass-
-through sits in the west strip and stage two in the east strip (about 20% full,
-estimate). North of the band, 59.9 um of core hold the intake in the north-west
-by the header pins, the merge datapath in the centre above the channels, and
-the grant scheduler and acknowledgment builder under their pins (about 40%
-full, estimate).
+The macros' M4 supply stripes lie 0.048 um above multiples of 0.384 um (six M6
+pitches) inside the macro. The lower row's origin is therefore placed 0.048 um
+below an M6 track, at y = 2.208 um, which puts every stripe of that row on an
+M6 track. The upper row lies a whole number of M6 pitches above it, the fewest
+that leave 10 um between the rows. That is 813 x 0.064 = 52.032 um, so the
+upper row sits at y = 54.240 um, and its stripes fall on M6 tracks too. The
+corridor between the rows is 10.032 um high, runs the width of the core and
+holds no rows, so no rails or rail stacks. The first floorplan of *Receive
+reliability engine: architecture* (section Floorplan) put the upper row
+42.048 um above the lower, which leaves no corridor at all with macros 42.0 um
+tall.
+
+The band reaches y = 96.240 um, which leaves 59.82 um of core to the north. The
+pass-through flops are placed first, in bit order, each in the row of its pins,
+stage one in the west strip and stage two in the east strip. The rest of the
+logic is placed by timing-driven global placement in the channels and north of
+the band, with no region set for any unit.
 
 Pins
 ~~~~
 
-====== ======== ====== ===== ==============================================
-Edge   Length   Pins   Layer Place
-====== ======== ====== ===== ==============================================
-West   156.1 um 576    M6    pass-through in, across the band's 93.84 um
-West            130    M4    header link, north of the band in 59.9 um
-East   156.1 um 576    M6    pass-through out, on the same tracks as the inputs
-North  234.1 um 196    M5    grant (66) and acknowledgment (130) links
-South  234.1 um 41     M5    clocks, resets and scan, in the channels
-====== ======== ====== ===== ==============================================
+====== ========= ====== ===== ==============================================
+Edge   Length    Pins   Layer Place
+====== ========= ====== ===== ==============================================
+West   158.22 um 576    M6    pass-through in, across the band
+West             130    M4    header link, north of the band
+East   158.22 um 576    M6    pass-through out, at the heights of the inputs
+North  237.33 um 196    M5    grant (66) and acknowledgment (130) links
+South  237.33 um 41     M5    clocks, resets and scan, in the strips and channels
+====== ========= ====== ===== ==============================================
 
-The 576 pass-through pins on each side are 0.16 um apart on average, two and a
-half M6 pitches, and each takes one straight track. The header pins use 130 of
-the 1,248 M4 tracks north of the band and the north edge 196 of 4,877 M5
-tracks. The pass-through pins sit in bit order from the
-south, data bits 0 to 511 and then sideband bits 0 to 63, one on each free
-straight M6 track (below), and bit i leaves at the height at which it enters.
-The flow writes this pin order out for integration.
+The pass-through pins sit in bit order from the south, data bits 0 to 511 and
+then sideband bits 0 to 63, and bit i leaves at the height at which it enters.
+The flow writes this pin order out for integration. *Integration notes for the
+receive reliability engine* gives every pin's place.
 
 Pass-through tracks
 ~~~~~~~~~~~~~~~~~~~
 
 The bus crosses the band on M6, the one horizontal signal layer that the
-macros leave free, with M5 and M7 for its short vertical jogs. The band holds
-93.84 / 0.064 = 1,466 M6 tracks, 154 in the corridor and 656 over each row.
-At each strap column the rail stacks in the channels and strips lie off the M6
-grid and close two tracks each, and the macro stacks sit on M6 tracks and close
-one each (estimate, by track arithmetic on the planned grid).
+macros leave free, with M5 and M7 for its short vertical jogs. The floorplan
+takes every M6 track across the band that no rail via stack closes, which is
+every track in the corridor and, over the rows, every track more than 0.075 um
+from a rail. There are 742 of them, against 734 by the plan's track arithmetic
+(estimate), and the 576 bits take 576 of them, spread evenly from the south
+(runs/placement.rst). Routed globally on its own, with the grid, macros and
+pins in place, the bus overflows no layer (runs/passthru_route.rst).
 
-============================================== =========
-Tracks over the band                           Count
-============================================== =========
-M6 tracks                                      1,466
-closed by rail stacks of both nets             614
-closed by macro supply stacks of both nets     224
-closed by either, counting each track once     732
-straight, free at every strap column           734
-free at the worst single cut, in a channel     852
-pass-through wires                             576
-============================================== =========
-
-So the bus uses 576 of 734 straight tracks (78%), a margin of 158, and jogs
-give more at any single cut. Abutting rows with stripes off the grid would
-leave about 464. The bus tracks are reserved in the floorplan, and the bus is
-routed globally on its own before the rest competes for them.
+With the rest of the design, the bus keeps its tracks only if it goes first.
+Routed with no priority, its long nets put barely half of their wire on M6,
+so the long nets are now kept to M5 to M7 and routed first (see Clock tree and
+routing).
 
 Power grid
 ----------
 
 Standard-cell rails are M1 and M2 followpins. Straps are on M8 (horizontal) and
-M9 (vertical) only, 1.6 um wide, every 10.8 um for each net, with VDD and VSS
-5.4 um apart, and M8 meets M9 at every crossing. Via stacks run from the rails
-up to each M9 strap, and from the macros' M4 supply stripes to each M9 strap
-with one row of cuts on the stripe's M6 track. M3 to M7 carry signals only.
+M9 (vertical) only, and M3 to M7 carry signals. The grid below was frozen after
+its drop was run on the placed floorplan (runs/grid_ir.rst).
 
-The band draws far more than the rest. With ungated clocks each macro's Liberty
-energy gives about 2.3 mW at 800 MHz, so the 16 macros take 36.8 mW, or 53 mA
-at 0.70 V, over 197.76 by 93.84 um, about 2 W/mm2 (estimate, from the typical-
-only model). That SRAM power is taken from Liberty and not added again on top.
-The logic adds about 25 mW (estimate), so the block draws about 62 mW, or 88 mA
-on each net at 0.70 V. The block is flat, so the specification's 2.5% is ours
-from the feed points down to the rails, which is 17.5 mV per net at the typical
-corner (0.70 V), where the drop is judged. The feed points model the bumps as
-points along the M9 straps under each bump pad, every 2.16 um of strap. We
-assumed 20 um pads on a 50 um grid with the two nets alternating. A resistive
-mesh of the straps, with the kit's 0.34 and 0.36 ohm per square for M8 and M9,
-puts the worst point at the south edge of the band between pads.
+====== ========================================================= ========== ==============
+Layer  Where                                                     Width, um  Pitch of each
+                                                                            net, um
+====== ========================================================= ========== ==============
+M8     rows, midway between neighbouring rails, the nets in turn 0.14       0.54
+M8     macros, midway between their M4 supply stripes            0.20       0.768
+M8     corridor (18 straps) and die margin south of the core     0.46       1.0
+       (4 straps), packed
+M9     everywhere, out to the die edge                           0.96       4.0
+====== ========================================================= ========== ==============
 
-======================================== =========== ==========
-Drop per net (estimate)                  mV          % of 0.70 V
-======================================== =========== ==========
-M8 and M9 mesh, feeds along the straps   8.7         1.2
-rails and via stacks                     about 1     0.1
-total                                    about 10    1.4
-mesh with one feed point per pad         16.0        2.3
-======================================== =========== ==========
+No M8 strap may lie over a rail, because the grid generator drops any via
+stack whose footprint meets a shape on a layer that the stack passes, so the
+row straps run between the rails. The macro grids keep their halo at the sides
+but none to the north and south. The corridor's straps then run its full
+height, and every M9 strap that crosses a macro's north or south edge joins
+the macro's M8 to the rest. The M8 band in the south margin ties the south ends
+of all M9 straps together, so the lower macro row and its channels are fed
+from both sides. Via stacks from the rails and from the macros' stripes to M9
+keep two columns of cuts at a 0.114 um pitch.
 
-The margin of about 7.5 mV holds only with the feeds along the straps. The drop
-is run on the placed floorplan before the grid is frozen.
+The band draws far more than the rest. With ungated clocks each macro's
+Liberty energy gives about 2.3 mW at 800 MHz, which covers the specification's
+2.0 mW per macro, and that SRAM power is taken from Liberty and not added again
+on top. The drop stage's power report puts the macros at 36.7 mW and the block
+at 92.5 mW at the typical corner, with an activity of 0.1 on every input
+(estimate).
+
+The feed points model the bumps as 16 um pads, each net's bumps on a 50 um grid
+centred on the die, and the two nets' grids offset by half a pitch both ways.
+Each pad feeds its net at four points along each of the four M9 straps of that
+net under it, 280 points for VDD and 192 for VSS. The drop is judged at the
+typical corner (0.70 V), with 0.4 ohm a square on M8 and M9, which the platform
+leaves without resistance.
+
+========== ======== ============ ==========================================
+Net        Drop, mV % of 0.70 V  Worst place
+========== ======== ============ ==========================================
+VDD        12.90    1.84         grant scheduler cells near (73, 120) um
+VSS        13.70    1.96         the same cluster
+========== ======== ============ ==========================================
+
+Both figures are estimates, since they rest on vectorless activity and on the
+typical-only SRAM model, and they are within the specification's 2.5% per rail.
+The worst point is local, a dense cluster of gates in the grant scheduler,
+not the band, which the plan's mesh arithmetic (about 10 mV) did not see. The
+block is flat, so its drop counts from the feed points down to the rails, and
+whatever the chip drops above the feed points adds to it.
 
 Timing budgets
 --------------
@@ -447,14 +502,66 @@ pass-through stage to stage          970       about 220    200 um of M6 with on
 SRAM read into C2                    1,220     about 710    240 SRAM, 150 wire to the datapath, 70 bank select, 40 forward mux, 200 offset, 10 setup
 distance-two forward                 1,220     about 810    60 launch, 250 trailing ones, 200 base add, 60 wire, 40 mux, 200 offset
 address fan-out to farthest macro    1,220     about 690    250 decode and hazard check, 350 buffered wire, 90 launch and setup
-one-cycle pick with entry update     1,220     about 900    eligibility, 64-way round-robin pick, grant mux, entry update
+one-cycle pick with entry update     1,220     about 900    eligibility, 32-way round-robin pick, grant mux, entry update
 ==================================== ========= ============ ====================================================
 
-All of these are estimates. The SRAM read of 218 ps comes from the typical-only
-model and is taken with 10% derate as 240 ps. The distance-two forward is the
-tightest path of the header pipeline, because the base that C4 produces goes
-straight into the offset subtraction of C2. The pick is the tightest path of
-the block.
+The estimates above are hand arithmetic. The SRAM read of 218 ps comes from
+the typical-only model and is taken with 10% derate as 240 ps. The flow's runs
+give the worst setup slack at SS in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst setup slack at SS
+     - Record
+   * - detailed placement, ideal clocks
+     - +76.5 ps on core_clk, +129.6 ps on dp_clk
+     - runs/placement.rst
+   * - the same on the frozen grid
+     - +184.2 ps on core_clk, +211.4 ps on dp_clk
+     - runs/grid_ir.rst
+   * - routed and extracted
+     - +62.1 ps
+     - runs/routing.rst
+
+The tightest paths turned out to be the pending set's search for the next
+sender to admit (``u_grant_sched.u_pending``), at placement and after routing,
+and not the one-cycle pick.
+
+Clock tree and routing
+----------------------
+
+The trees of ``core_clk`` and ``dp_clk`` are built on the detailed placement
+from RVT buffers (BUFx12 and BUFx12f, with a BUFx16f root), in clusters of at
+most 30 sinks, with a skew limit of 25 ps and clock wires priced on M5, where
+the trunks run. The 16 SRAM clock pins are taken off ``core_clk`` while the
+tree is built, because the tree builder would give them a tree of their own,
+unbalanced against the registers around them. Afterwards each SRAM clock pin
+gets a buffer of its own beside the macro. Its input is the tree net within
+60 um, out of the ten best tried with three buffer sizes, that brings the
+macro's arrival nearest the mean arrival at the registers. Nets that clock a
+register on a port path are passed over, so the port registers stay at the
+mean. The ``core_clk`` tree reaches 11,056 sinks through 1,147 buffers with
+22.4 ps of skew at SS, the ``dp_clk`` tree 1,154 sinks through 65 buffers with
+5.1 ps, and the SRAM clocks arrive within -40 to +14 ps of the mean
+(runs/clock_tree.rst).
+
+After the tree, every switching port gets a buffer of its own, and setup and
+hold are repaired at SS and FF in both modes, with 15 ps of hold margin for the
+routes to come. Signals are routed on M2 to M7 and clocks on M4 to M7, with a
+quarter of each layer held back for the detailed router. The long nets of the
+pass-through (over 20 um of pin span) keep to M5 to M7 and are routed first,
+each with a length limit of 1.5 times its span plus 5 um, so they take the
+reserved M6 tracks before the rest. Repair then runs twice on the global
+routes, with 20 ps of setup margin, each round followed by legalizing and an
+incremental global route. The detailed router runs on a fixed 4 threads,
+because its result depends on the count. Nets that its wires leave over the
+slew limit are repaired on extracted parasitics and routed again, and a net
+that repair cannot bring under the limit gets wires of twice the width and
+spacing. Fill is plain filler cells, without decaps. In the final run 79.8% of
+the bus's long wire lies on M6, and the detailed router ends with no violation
+(runs/routing.rst).
 
 Throughput
 ----------
@@ -467,8 +574,8 @@ about 3.6 x 10^-4 of the cycles. The engine takes about 0.9996 headers per
 cycle, and scheduler ops and the rare holds bring that to about 0.999
 (estimate). If the intake counted every write in flight as if it were
 buffered, it would stall in about a tenth of the cycles. Grants go out one per
-cycle while any entry is eligible. The bench's workload run measures both rates
-against the specification's 990 per 1,000 cycles.
+cycle while any entry is eligible. The bench's ``workload`` run measures 999
+headers and 1,000 grants per 1,000 cycles, against the specification's 990.
 
 One sender is bounded by its credit loop instead. Its credit edge never passes
 base + 64, so at most 64 of its records are granted and not yet received. With
@@ -478,5 +585,6 @@ one sender gets at most 64 / (n x L) headers per cycle. The engine's share of
 the loop is 7 cycles, from acceptance at edge a to the grant's transfer at edge
 a + 7 at the earliest, because the C4 broadcast at edge a + 5 is picked in the
 next cycle. For example, n = 16 and L = 8 give one header every two cycles, and
-L = 9 gives 0.44 headers per cycle. The single-sender bench run stays within
-this bound.
+L = 9 gives 0.44 headers per cycle. The bench's ``single`` run measures a mean
+loop of 9.1 cycles with its sender's own turnaround, and 440 headers per 1,000
+cycles, which is its bound.

@@ -1,0 +1,414 @@
+Integration notes for the receive reliability engine
+====================================================
+
+``rce`` is the receive reliability engine of the NIC. It takes header
+descriptors from the receive parser, answers each data packet with a
+selective acknowledgment and grants credit to senders, and it carries the
+receive payload bus of port 0 from its west edge to its east edge on a clock
+of its own. It is delivered as one flat hardened block on ASAP7, 237.330 by
+158.220 um, with 16 ``fakeram_256x64`` macros inside. Its ports, descriptors,
+registers and resets are specified in *Interface of the receive reliability
+engine*, called the interface page below, and its design in *Plan of the
+receive reliability engine*.
+
+The block is not signed off. The runs in runs/ say which checks have run on
+which layout, and the limits of what is delivered are listed at the end of
+this page.
+
+Views
+-----
+
+``make final`` builds the routed views from a clean checkout, and the other
+files below are written by earlier stages of the same flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Notes
+   * - Routed DEF
+     - ``build/flow/final/rce.def``
+     - ``make final``
+     - placement, routing, fill and the power grid
+   * - Netlist
+     - ``build/flow/final/rce.v``
+     - ``make final``
+     - the routed netlist with scan stitched, fillers left out, no supply pins
+   * - GDS
+     - ``build/flow/final/rce.gds``
+     - ``make final``
+     - the kit's cell layouts merged, and each SRAM as a black box with its
+       LEF pins and outline
+   * - Layout picture
+     - ``build/flow/image/rce_routed.png``
+     - ``make image-final``
+     - drawn from the GDS
+   * - Constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - kept by hand
+     - one SDC for each mode, in ps and fF
+   * - Pass-through pin order
+     - ``build/flow/floorplan/pt_pin_order.txt``
+     - ``make floorplan``
+     - see Pins
+   * - Scan chains
+     - ``build/flow/scan_stitch/chains.txt``
+     - ``make scan_stitch``
+     - see Scan
+   * - Supply feed points
+     - ``build/flow/ir/sources.toml``
+     - ``make ir``
+     - see Power
+   * - LEF abstract
+     - none
+     -
+     - not produced yet
+   * - Liberty timing model
+     - none
+     -
+     - not produced yet
+   * - SPEF
+     - none
+     -
+     - not produced yet; the final stage extracts parasitics for its own
+       timing report only
+
+Until the LEF, Liberty and SPEF views exist, the chip can place the block
+from its DEF and GDS and can time it only flat, from the netlist with
+parasitics of its own extraction.
+
+Pins
+----
+
+Signal pins lie on the die edge on the layer's routing tracks. West and east
+pins are on M4 and M6, north and south pins on M5. Within each group the pins
+follow the order of their names (``hdr_data[0]`` to ``hdr_data[127]``, then
+``hdr_ready`` and ``hdr_valid``), from south to north on a vertical edge and
+from west to east on a horizontal one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Place, um
+   * - ``hdr_data[127:0]``, ``hdr_ready``, ``hdr_valid``
+     - west, M4
+     - y = 98.460 to 153.852, north of the macro band
+   * - ``pt_in_data[511:0]``, ``pt_in_side[63:0]``
+     - west, M6
+     - y = 2.256 to 96.208, across the macro band, in the pin order file
+   * - ``pt_out_data[511:0]``, ``pt_out_side[63:0]``
+     - east, M6
+     - at the height of the matching input bit
+   * - ``gnt_data[63:0]``, ``gnt_ready``, ``gnt_valid``
+     - north, M5
+     - x = 12.972 to 112.860
+   * - ``ack_data[127:0]``, ``ack_ready``, ``ack_valid``
+     - north, M5
+     - x = 124.092 to 224.748
+   * - ``dp_clk``, ``dp_rst_n``, ``scan_in[16]``, ``scan_out[16]``
+     - south, M5
+     - x = 4.284 to 11.052, under the west strip
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south, M5
+     - x = 33.516 to 47.148, under the first channel
+   * - ``core_clk``, ``core_rst_n``, ``scan_in[7:4]``, ``scan_out[7:4]``
+     - south, M5
+     - x = 85.548 (``core_clk``) to 99.516, under the second channel
+   * - ``scan_en``, ``scan_in[11:8]``, ``scan_out[11:8]``
+     - south, M5
+     - x = 137.820 (``scan_en``) to 151.644, under the third channel
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - south, M5
+     - x = 190.092 to 203.676, under the fourth channel
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - south, M5
+     - x = 227.436 and 231.948, under the east strip
+
+The pass-through bits sit in bit order from the south, ``pt_in_data[0]`` to
+``pt_in_data[511]`` and then ``pt_in_side[0]`` to ``pt_in_side[63]``, each on
+an M6 track that no rail via stack of the block closes. The spacing is not
+uniform, because those tracks are not. Bit i leaves on the east edge at the
+height at which it enters on the west edge, so the payload bus can run straight
+through the chip on M6. The floorplan stage writes the order, one line a bit,
+with the input pin at x = 0 and the output pin at x = 237.330 um:
+
+.. code-block:: text
+
+   # bit input output layer y_um
+   0 pt_in_data[0] pt_out_data[0] M6 2.256
+   1 pt_in_data[1] pt_out_data[1] M6 2.320
+   575 pt_in_side[63] pt_out_side[63] M6 96.208
+
+The file is written again with every floorplan run, so the copy from the
+delivered build is the one to take. The pass-through pins did not move when
+the power grid was frozen (runs/grid_ir.rst).
+
+The pass-through has no handshake and a fixed latency of two ``dp_clk``
+cycles, so a beat sampled at the west pins at edge k is on the east pins from
+just after edge k + 1. Stage one sits at the west end of the band and stage
+two at the east end.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Latency to the registers, SS
+     - Latency to the registers, FF
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - 383.1 ps
+     - 210.6 ps
+   * - ``dp_clk``
+     - 1.00 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 319.2 ps
+     - 181.0 ps
+
+The latency is the mean clock arrival at the block's registers, from the clock
+pin, after the clock tree and before routing (runs/clock_tree.rst). The
+registers on port paths lie within 9 ps of that mean. Nothing crosses between
+the two clocks inside the block. The routed latencies come from sign-off's
+timing on the extracted layout and are not given here.
+
+Every port budget is the time that the chip may use outside the block, and it
+counts from the block's mean register arrival, not from the clock pin. A
+``core_clk`` input with 500 ps outside must therefore reach its pin within
+500 ps of the moment the block's registers see the edge, so the chip has to
+balance the latency above against its own registers on the other side of each
+link. The hold budget outside is 0 ps on every port, and the block holds its
+inputs against data that changes at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, outside
+     - Output, outside
+   * - ``hdr_valid``, ``hdr_data``
+     - ``core_clk``
+     - 500 ps
+     -
+   * - ``hdr_ready``
+     - ``core_clk``
+     -
+     - 500 ps
+   * - ``gnt_ready``, ``ack_ready``
+     - ``core_clk``
+     - 650 ps
+     -
+   * - ``gnt_valid``, ``gnt_data``, ``ack_valid``, ``ack_data``
+     - ``core_clk``
+     -
+     - 650 ps
+   * - ``pt_in_data``, ``pt_in_side``
+     - ``dp_clk``
+     - 400 ps
+     -
+   * - ``pt_out_data``, ``pt_out_side``
+     - ``dp_clk``
+     -
+     - 450 ps
+   * - ``scan_en``, ``scan_in[15:0]``, ``core_rst_n``
+     - ``core_clk``
+     - 500 ps
+     -
+   * - ``scan_out[15:0]``
+     - ``core_clk``
+     -
+     - 650 ps
+   * - ``scan_in[17:16]``, ``dp_rst_n``
+     - ``dp_clk``
+     - 500 ps
+     -
+   * - ``scan_out[17:16]``
+     - ``dp_clk``
+     -
+     - 650 ps
+   * - every port, scan shift mode
+     - its functional clock
+     - 3,000 ps
+     - 3,000 ps
+
+The block assumes that each input is driven by a BUFx4 (RVT) and that each
+output drives 10 fF. Setup uncertainty is 30 ps and hold uncertainty 10 ps on
+both clocks. Every link signal is registered at the block edge, and each
+switching port has a buffer of its own.
+
+The SDCs take the mean register arrival from a Tcl file of the sign-off
+command (``source /opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``),
+which sets a reference pin for each clock once the tree is built. A chip-level
+run that reads these SDCs needs the same file, or must replace the reference
+pin by the latency above.
+
+Resets
+------
+
+``core_rst_n`` resets the engine and ``dp_rst_n`` the pass-through's
+sideband. Both are active low and asynchronous at the pin, and each goes
+through a two-flop synchronizer on its own clock, so the chip may drive them
+from any clock or none. Section Resets of the interface page gives the edges
+at which each reset takes effect, the minimum pulse, the memory sweep after a
+core reset and when ``hdr_ready`` rises again. Each reset alone leaves the
+other domain running.
+
+The constraints time each reset pin only as a maximum delay of one period of
+its clock from the pin to the synchronizer, with no hold check. In scan shift
+the synchronizers' first stages take scan data and not the pins, and the
+tester holds both reset pins high.
+
+Scan
+----
+
+Every flop of the block is a scan flop in one of 18 chains, and every clock
+gate takes ``scan_en`` as its test enable, so every flop shifts. ``scan_en``
+is low in functional mode and high in shift mode, and both clocks shift at
+100 MHz. There is no compression, and the chains share no clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Pins
+   * - 0 to 15
+     - ``core_clk``
+     - 690 to 692 each
+     - four chains under each channel, chains 4c to 4c + 3 under channel c
+       (c = 0 in the west)
+   * - 16
+     - ``dp_clk``
+     - 577
+     - west strip, with the first pass-through stage
+   * - 17
+     - ``dp_clk``
+     - 577
+     - east strip, with the second pass-through stage
+
+The chains are stitched by location after the first global placement, and
+their lengths can change by a flop or two from one build to the next. The
+stitch stage writes each chain on one line of ``chains.txt``, as ``chain``,
+its number, its clock, its length and its flops from ``scan_in`` to
+``scan_out``.
+
+The scan flops (SDFH) have only an inverting output, so every stage inverts.
+A chain with an odd number of flops delivers its ``scan_in`` pattern inverted
+at ``scan_out``, and a chain with an even number delivers it true. In the last
+flush check, on the placed netlist, chains 0 (690 flops) and 5 (692) came out
+true and the other 16 inverted (``make check-scan-flush``). Pattern tools must
+take each chain's polarity from the ``chains.txt`` of the delivered netlist,
+not from this page. Each reset synchronizer's second stage follows its first
+stage in its chain.
+
+The ``scan_out`` ports are tied low in the RTL and driven only once the chains
+are stitched in layout. No ATPG and no at-speed test have been run.
+
+Power
+-----
+
+The block has one supply, VDD at 0.70 V typical (0.63 V at the slow corner),
+and ground VSS. Standard-cell rails are on M1 and M2, straps on M8 and M9, and
+signals on M2 to M7. The block's supply pins are its M9 straps, 0.96 um wide
+and the full height of the die. VDD straps are centred at x = 3.160 + 4k um
+(k = 0 to 58) and VSS straps at x = 5.160 + 4k um (k = 0 to 57). The chip
+connects to them from above, and nothing of the chip should be routed over the
+block on M1 to M9.
+
+The block's grid was sized for bumps that feed these straps directly. Its
+drop analysis assumes 16 um pads, each net's pads on a 50 um grid centred on
+the die, and the two nets' grids offset by 25 um both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad centres, um
+     - Feed points
+   * - VDD
+     - x = 18.665 + 50i (i = 0 to 4), y = 4.110 + 50j (j = 0 to 3)
+     - 280
+   * - VSS
+     - x = 43.665 + 50i (i = 0 to 3), y = 29.110 + 50j (j = 0 to 2)
+     - 192
+
+Each pad feeds its net at four points along each of the four straps of that
+net under it, and every feed point is held at the ideal supply. The points, with their layer, are listed
+in ``sources.toml``, which sign-off reads. If the chip's bumps land elsewhere,
+the block's drop has to be run again with the real feed points.
+
+The block's static drop from its feed points to the cell rails is 12.90 mV
+(1.84%) on VDD and 13.70 mV (1.96%) on VSS at the typical corner (estimate,
+runs/grid_ir.rst), against the specification's 2.5% per rail. Drops in a
+hierarchy add, so this is the block's share of the chip's budget, and
+everything above the feed points (package, bumps and any chip metal) comes on
+top. If the cells are to see no more than 2.5% in all, the chip has 0.66% on
+VDD and 0.54% on VSS left above the block's feed points.
+
+The drop stage's power report gives 92.5 mW at the typical corner, 36.7 mW of
+it in the 16 macros, with an activity of 0.1 on every input and no clock tree
+yet (estimate). The macros' figure comes from their Liberty with ungated
+clocks, about 2.3 mW each, which covers the specification's 2.0 mW per macro.
+The workload's activity has not been used for power yet.
+
+Timing views and corners
+------------------------
+
+The block is timed in two modes, ``func`` (``scan_en`` at 0) and ``shift``
+(``scan_en`` at 1), each with its own SDC, at the corners below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM
+     - Used for
+   * - SS, 0.63 V, 100 C
+     - ASAP7 NLDM, RVT, LVT and SLVT
+     - typical view, derated by 10%
+     - setup and hold in both modes
+   * - FF, 0.77 V, 0 C
+     - ASAP7 NLDM, RVT, LVT and SLVT
+     - typical view, derated by 10%
+     - hold in both modes
+   * - TT, 0.70 V, 25 C
+     - ASAP7 NLDM, RVT, LVT and SLVT
+     - typical view
+     - static drop and power, and sign-off's timing
+
+The cells and nets carry 5% OCV, and the SRAMs 10% because they have a typical
+view only. The final stage extracts the routed wires with the platform's
+extraction rules, with M8 and M9 given the resistance that the platform leaves
+out. The final stage reports setup and hold at SS and FF in both modes on
+those wires, and runs/routing.rst records the slack.
+
+Known limits
+------------
+
+- The SRAMs have a typical-only model. Every figure that rests on it is an
+  estimate: timing through the macros at SS and FF (the typical view with a
+  10% derate stands in for both), the macro power and the static drop.
+- The GDS holds each SRAM as a black box with the pins and outline of its LEF,
+  because the kit has no layout of it. DRC and LVS of the chip see the same
+  black box.
+- The Makefile builds no LEF, Liberty or SPEF view of the block yet.
+- ASAP7's technology LEF has no antenna rules, so the antenna check of the
+  block finds nothing, and wires that the chip brings to the block's pins are
+  not checked by it.
+- The static drop was run on the placed floorplan with vectorless activity,
+  not on the routed layout and not with the workload's activity.
+- The late kit update, which bans every four-high series stack and every SLVT
+  sequential cell and raises wire capacitance by 8%, has not been applied.
+  The first synthesis holds 4.36% of its cells in banned masters
+  (runs/first_synthesis.rst).
