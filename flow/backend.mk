@@ -40,6 +40,9 @@ export ROUTE_ECO_ROUNDS = 2
 # Fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# Layouts of the cells, one file for each threshold flavour
+export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Final timing: M8 and M9 resistance in kohm/um, which the platform leaves out
 export M8_RESISTANCE = 8.4e-3
 export M9_RESISTANCE = 8.9e-3
@@ -68,7 +71,7 @@ $(FLOW_DIR)/final/cell_mix.txt: $(FLOW_DIR)/final/$(DESIGN).v
 # GDS: the DEF streamed with the platform's layer map, the kit's cells merged
 # as instances, and each SRAM drawn from its LEF
 final: $(FLOW_DIR)/final/$(DESIGN).gds
-$(FLOW_DIR)/final/$(DESIGN).gds: $(call stamps,flow/gds.py $(FLOW_DIR)/final/$(DESIGN).def)
+$(FLOW_DIR)/final/$(DESIGN).gds: $(call stamps,flow/gds.py flow/backend.mk $(FLOW_DIR)/final/$(DESIGN).def)
 	python3 flow/gds.py --def $(FLOW_DIR)/final/$(DESIGN).def --top $(DESIGN) --out $@ \
 	  > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
 

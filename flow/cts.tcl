@@ -21,11 +21,7 @@ foreach inst [design_macros] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
-# The SRAM clock pins join the register tree where its arrival is nearest the
-# mean arrival at the registers, from the tree's nets within reach of each pin,
-# so each macro is clocked with the registers around it. A leaf net near a
-# macro is often behind a clock gate, which must not stop the SRAM clock, and
-# the nearest ungated leaf can lie 90 um away. The tree is timed first.
+# Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
@@ -82,8 +78,13 @@ proc port_register {bterm} {
     return [flop_before_port $bterm]
 }
 
-# A net that clocks a register on a port path is passed over, so that the
-# macro's load does not move that register off the mean
+# The SRAM clock pins join the register tree where its arrival is nearest the
+# mean arrival at the registers, from the tree's nets within reach of each pin,
+# so each macro is clocked with the registers around it. A leaf net near a
+# macro is often behind a clock gate, which must not stop the SRAM clock, and
+# the nearest ungated leaf can lie 90 um away. A net that clocks a register on
+# a port path is passed over, so that no macro moves that register off the
+# mean.
 set port_clock_nets {}
 foreach bterm [$block getBTerms] {
     set flop [port_register $bterm]
@@ -98,6 +99,7 @@ foreach entry [tree_nets core_clk] {
     if {[dict exists $port_clock_nets $net]} continue
     lappend candidates [list $net [clock_arrival [iterm_name $driver] core_clk func_ss] $x $y]
 }
+
 # Each SRAM clock pin gets a buffer of its own beside it, since the pin's
 # 25 fF would slow every branch below the net that it joined. The buffer and
 # its wire add to the arrival at the net: that lag is measured on the nearest
@@ -172,10 +174,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
-# Port budgets follow the tree from here on
-# Port budgets follow the tree from here on
 estimate_parasitics -placement
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -195,6 +194,7 @@ foreach clock {core_clk dp_clk} {
     foreach scene {func_ss func_ff} {
         set mean [mean_clock_arrival $clock $scene]
         set worst 0.0
+        set worst_pin ""
         set count 0
         foreach bterm [$block getBTerms] {
             set flop [port_register $bterm]

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Streams the final DEF to GDS with the platform's layer map, merging the kit's cell layouts."""
 import argparse
-import glob
 import os
 import sys
 
@@ -21,9 +20,11 @@ def main():
     args = parser.parse_args()
 
     platform = os.environ["PLATFORM_DIR"]
-    cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-    cell_gds = [path for path in cell_gds if "_SRAM_" not in path]
+    cell_gds = os.environ["CELL_GDS"].split()
     macros = set(os.environ["MACRO_MASTER"].split())
+    missing = [path for path in lef_files() + cell_gds if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"missing inputs: {' '.join(missing)}")
 
     # The technology's reader options carry the layer map. Its LEF paths count
     # from the DEF's folder, and a missing via LEF costs only a warning, so the

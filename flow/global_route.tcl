@@ -30,7 +30,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+    tee -variable rerouted [list global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt]
 }
 check_placement -verbose
 set bus [passthru_nets]
@@ -49,15 +49,23 @@ report_scene_timing $stage_dir/timing.txt
 report_scene_paths $stage_dir/paths
 report_design_area > $stage_dir/area.txt
 
-# Overflow of the first routes, from the router's table
+# Use of each layer by the first routes, and the overflow into the reserve
+# held back for the detailed router, first and after the repairs. The router
+# says whether those gcell edges still have free tracks.
 set report [open $stage_dir/route.txt w]
 foreach line [split $route \n] {
     if {[regexp {^(M[0-9]|Total)\s+[0-9]} $line]} {
         puts $report "layer $line"
     }
-    if {[regexp {GRT-9038\] Overflow of the first routes: ([0-9]+) tracks on ([0-9]+) gcell edges} $line -> tracks edges]} {
-        puts $report "overflow_tracks $tracks"
-        puts $report "overflow_edges $edges"
+}
+foreach {name text} [list first $route repaired $rerouted] {
+    if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks; (.*)$} \
+            [lsearch -inline -regexp [split $text \n] GRT-9010] -> edges tracks note]} {
+        puts $report "reserve_overflow_${name}_tracks $tracks"
+        puts $report "reserve_overflow_${name}_edges $edges"
+        puts $report "reserve_overflow_${name}_note $note"
+    } else {
+        puts $report "reserve_overflow_${name}_tracks 0"
     }
 }
 close $report

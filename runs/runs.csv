@@ -4,3 +4,8 @@ place_grid_m8_21.6,94ec6bf,detail placement,,12210,,237.330 x 158.220,,160.2,0.0
 place_grid_m8_16.2,94ec6bf,detail placement,65456,12210,9504.5,237.330 x 158.220,57.8,76.5,0.0,129.6,0.0,-10.0 (ideal clocks),0,not run,9.84,4.76,,5.7,placement.rst
 place_grid_m8_gaps,94ec6bf,detail placement,,12210,,237.330 x 158.220,56.9,125.3,0.0,193.0,0.0,-11.1 (ideal clocks),not run,0 (grid),2.64,3.27,,,grid_ir.rst
 place_grid_frozen,94ec6bf,detail placement,62109,12210,9197.3,237.330 x 158.220,57.0,184.2,0.0,211.4,0.0,-11.5 (ideal clocks),0,0 (grid),1.84,1.96,,0.0,grid_ir.rst
+tree_work_tree,work tree before 94ec6bf,clock tree,,,,,,-536.8,-2214982.1,,,-130.6 (before hold repair),not run,not run,,,,,clock_tree.rst
+tree_sram_buffers,94ec6bf,clock tree,,12210,9932.2,237.330 x 158.220,59.0,-6.9,-6.9,92.7,0.0,-81.7 (before hold repair),not run,not run,,,,,clock_tree.rst
+route_one_repair,94ec6bf,final (extracted),,12210,10594.2,237.330 x 158.220,60.9,-38.1,-38.1,,,3.5,0 (4447 into the router's reserve),0,,,,,routing.rst
+route_two_repairs,94ec6bf,final (sign-off),75804,12210,10669.6,237.330 x 158.220,61.1,61.1 (worst of all groups),,,,4.0,0 (4426 into the router's reserve),0,,,,9.9,route_limits.rst
+route_limits,94ec6bf,final (sign-off),76967,12210,10754.6,237.330 x 158.220,61.3,50.7,0.0,156.6,0.0,14.1,0 (4057 into the router's reserve),0,,,,5.0,route_limits.rst
