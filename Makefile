@@ -54,7 +54,7 @@ $(eval $(call stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch/$(DESIGN).
 
 # The pass-through routed globally on its own, and the static drop of the grid
 $(eval $(call stage,pt_route,pt_route,$(FLOW_DIR)/detail_place/$(DESIGN).odb,,pt_route.txt))
-$(FLOW_DIR)/ir/ir.txt: export STAGE_LIBS = $(TYPICAL_LIBS)
+$(FLOW_DIR)/ir/ir.txt: private export STAGE_LIBS = $(TYPICAL_LIBS)
 $(eval $(call stage,ir,ir,$(FLOW_DIR)/detail_place/$(DESIGN).odb,,ir.txt))
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
