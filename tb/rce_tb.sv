@@ -5,6 +5,13 @@ module rce_tb;
   // Entries of the active set, from the interface specification
   localparam int ACTIVE_ENTRIES = 32;
 
+  // Edges from a write giving demand to the sender's first grant while its bank
+  // is read by a header in every cycle: 8 to reach C4 behind the hold of the
+  // configuration access, 3 for the pending-set search and the op select, 8 of
+  // waiting before the op holds the bank, 4 for the read and the allocation and
+  // 4 for the pick and the link, with 13 to spare
+  localparam int ADMISSION_BOUND = 40;
+
   // Clocks
   real  core_period_ns;
   real  dp_period_ns;
@@ -80,6 +87,7 @@ module rce_tb;
     bit [127:0] data;
     bit         probe;
     bit         final_check;
+    longint     at;
   } header_item_t;
 
   typedef struct {
@@ -135,6 +143,17 @@ module rce_tb;
   int            traffic_records;
   bit [10:0]     last_header_sender;
   bit            prefer_traffic;
+
+  // One sender may lose a grant: it ignores the grant that carries lossy_edge and
+  // then learns its credit edge only from later grants
+  int            lossy_sender;
+  bit [15:0]     lossy_edge;
+  bit            lossy_armed;
+  bit [15:0]     lossy_heard;
+  int            lost_grants;
+
+  // Timed descriptors of a directed trace: edge of the first acceptance
+  longint        trace_base;
 
   // Link drive settings
   int            header_gap_pct;
@@ -343,11 +362,30 @@ module rce_tb;
     last_grant = cycle;
     if (window_open)
       window_grants++;
+    if (size > 0 && first_grant_at[s] < 0)
+      first_grant_at[s] = cycle;
     if (size == 0)
       zero_size_grants++;
-    else begin
-      if (first_grant_at[s] < 0)
-        first_grant_at[s] = cycle;
+    if (int'(s) == lossy_sender && traffic_on[s]) begin
+      if (lossy_armed && new_edge == lossy_edge) begin
+        lossy_armed = 1'b0;
+        lost_grants++;
+      end else if (signed_diff(new_edge, lossy_heard) > 0) begin
+        chunk_t c;
+        c.sender = s;
+        c.first = lossy_heard;
+        c.count = signed_diff(new_edge, lossy_heard);
+        while (c.count > 0) begin
+          chunk_t part;
+          part = c;
+          part.count = (c.count > traffic_records) ? traffic_records : c.count;
+          chunks.push_back(part);
+          c.first = c.first + 16'(part.count);
+          c.count -= part.count;
+        end
+        lossy_heard = new_edge;
+      end
+    end else if (size > 0) begin
       if (traffic_on[s]) begin
         bit [15:0] first;
         int left;
@@ -459,6 +497,9 @@ module rce_tb;
     int qb;
     kind = item.data[127:126];
     s = item.data[125:115];
+    if (item.at != 0 && cycle != item.at)
+      fail($sformatf("trace descriptor %032h accepted at edge %0d, not at edge %0d as the trace states",
+                     item.data, cycle, item.at));
     headers_accepted++;
     last_accept = cycle;
     if (window_open)
@@ -600,7 +641,8 @@ module rce_tb;
       if (armed && !chance(header_gap_pct)) begin
         bit directed;
         bit traffic;
-        directed = header_queue.size() > 0 && (!header_queue[0].probe || engine_quiet());
+        directed = header_queue.size() > 0 && (!header_queue[0].probe || engine_quiet())
+                   && cycle >= header_queue[0].at - 1;
         traffic = chunks.size() > 0;
         current_directed = 1'b0;
         if (directed && (!traffic || !prefer_traffic)) begin
@@ -611,6 +653,7 @@ module rce_tb;
           item.data = next_chunk_header();
           item.probe = 1'b0;
           item.final_check = 1'b0;
+          item.at = 0;
           present = 1'b1;
         end
         if (directed && traffic)
@@ -652,6 +695,24 @@ module rce_tb;
     item.data = d;
     item.probe = probe;
     item.final_check = final_check;
+    item.at = 0;
+    header_queue.push_back(item);
+  endtask
+
+  // Directed traces: descriptor k is offered so that it is accepted at edge
+  // trace_base + offset, with hdr_valid held across back-to-back offsets
+  task automatic trace_begin();
+    wait_responses();
+    cycles(4);
+    trace_base = cycle + 3;
+  endtask
+
+  task automatic send_at(int offset, bit [127:0] d);
+    header_item_t item;
+    item.data = d;
+    item.probe = 1'b0;
+    item.final_check = 1'b0;
+    item.at = trace_base + offset;
     header_queue.push_back(item);
   endtask
 
@@ -832,6 +893,41 @@ module rce_tb;
         return grant_log[i].size;
     return -1;
   endfunction
+
+  // Grants to sender s taken from edge since on. They carry records_min to
+  // records_max records from from_edge, and there are zeros_min to zeros_max
+  // size-0 grants, each at an edge already reached.
+  task automatic expect_grants(int s, longint since, bit [15:0] from_edge, int records_min,
+                               int records_max, int zeros_min, int zeros_max, string what);
+    int total;
+    int zeros;
+    int stray;
+    bit [15:0] reached;
+    total = 0;
+    zeros = 0;
+    stray = 0;
+    reached = from_edge;
+    foreach (grant_log[i]) begin
+      if (grant_log[i].sender != 11'(s) || grant_log[i].at < since)
+        continue;
+      if (grant_log[i].size == 0) begin
+        zeros++;
+        if (signed_diff(grant_log[i].edge_seq, from_edge) < 0 || signed_diff(grant_log[i].edge_seq, reached) > 0)
+          stray++;
+      end else begin
+        total += grant_log[i].size;
+        reached = grant_log[i].edge_seq;
+      end
+    end
+    $display("rce_tb: cycle %0d: %s: sender %0d granted %0d records to edge %04h, %0d size-0 grants",
+             cycle, what, s, total, reached, zeros);
+    if (total < records_min || total > records_max || reached != from_edge + 16'(total))
+      fail($sformatf("%s: sender %0d granted %0d records from %04h up to %04h, expected %0d to %0d",
+                     what, s, total, from_edge, reached, records_min, records_max));
+    if (zeros < zeros_min || zeros > zeros_max || stray != 0)
+      fail($sformatf("%s: sender %0d got %0d size-0 grants (%0d at an edge not yet reached), expected %0d to %0d",
+                     what, s, zeros, stray, zeros_min, zeros_max));
+  endtask
 
   // Senders spread over the banks: i-th sender of a set starting at first
   function automatic int spread(int first, int i);
@@ -1136,6 +1232,19 @@ module rce_tb;
       fail("reset during the sweep: no header accepted at edge 260");
     reset_mid_traffic(20, 0.6, 1'b1, 1'b0, "long core reset");
 
+    // The sweep clears every word with whatever the C5 stage holds in reset, and
+    // here the last op left a nonzero state word there
+    step("core reset with the pipeline idle");
+    write_state(77, 4'd15, 12'd0, 16'h1234, 16'h1200, 16'h1100);
+    wait_sent();
+    cycles(40);
+    pulse_core_reset(4, 0.5);
+    wait_ready();
+    for (int i = 0; i < 8; i++) begin
+      read_expect(ADDR_STATE + 16'(77 + i), 64'd0, "state word after a reset from idle");
+      read_expect(ADDR_BITMAP + 16'(77 + i), 64'd0, "bitmap after a reset from idle");
+    end
+
     step("traffic and final state");
     start_old_senders(24, 1000);
     cycles(400);
@@ -1145,6 +1254,248 @@ module rce_tb;
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd64);
     drain(150);
     final_reads();
+  endtask
+
+  // Counterexamples of the pipeline model, replayed at the cycle offsets of their
+  // traces. A, B and C are senders of one bank, with credit edge g at the start.
+  function automatic int trace_sender(int n, int bank);
+    return 1704 + 8 * n + bank;
+  endfunction
+
+  task automatic model_traces();
+    int a;
+    int b;
+    int c;
+    int t;
+    bit [15:0] g;
+    bit [15:0] gb;
+    bit [15:0] gc;
+    bit [63:0] w;
+    longint t0;
+    longint t1;
+
+    step("trace 1: request-to-send, then a write of the same state word one cycle later");
+    a = trace_sender(0, 1);
+    g = 16'd1000;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    w = state_word(4'd15, 12'd0, g + 16'd20000, g + 16'd20000, g + 16'd20000);
+    send_at(0, rts_desc(11'(a), g + 16'd2, junk()));
+    send_at(1, config_desc(1'b1, ADDR_STATE + 16'(a), 8'd1, w, junk()));
+    cycles(60);
+    expect_grants(a, t0, g, 0, 2, 0, 0, "trace 1, grants before the write");
+    read_expect(ADDR_STATE + 16'(a), w, "trace 1: written word");
+    t1 = cycle;
+    request(a, g + 16'd20004);
+    cycles(40);
+    expect_grants(a, t1, g + 16'd20000, 4, 4, 0, 0, "trace 1, request on the written word");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd20004, g + 16'd20000, g + 16'd20000),
+                "trace 1: word after the request");
+
+    step("trace 2: data for A, write giving B demand, data for A at cycles 2 and 5");
+    a = trace_sender(1, 1);
+    b = trace_sender(2, 1);
+    g = 16'd2000;
+    gb = 16'd3000;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    write_state(b, 4'd15, 12'd0, gb, gb, gb);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, data_desc(11'(a), 16'd1, g + 16'd2, 5'd4, junk()));
+    send_at(1, config_desc(1'b1, ADDR_STATE + 16'(b), 8'd2, state_word(4'd15, 12'd1, gb, gb, gb), junk()));
+    send_at(2, data_desc(11'(a), 16'd2, g + 16'd8, 5'd2, junk()));
+    send_at(5, data_desc(11'(a), 16'd3, g, 5'd2, junk()));
+    wait_responses();
+    cycles(60);
+    expect_grants(b, t0, gb, 1, 1, 0, 0, "trace 2, B admitted");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g, g + 16'd10, g + 16'd6), "trace 2: A's word");
+    read_expect(ADDR_BITMAP + 16'(a), 64'hc, "trace 2: A's bitmap");
+    read_expect(ADDR_STATE + 16'(b), state_word(4'd15, 12'd0, gb + 16'd1, gb, gb), "trace 2: B's word");
+
+    // The counterexample has the second write at cycle 6; the others move it
+    // across the admission of A
+    step("trace 3: write giving A demand, then a write of A's word with no demand");
+    for (int k = 1; k <= 12; k++) begin
+      for (int ahead = 0; ahead < 2; ahead++) begin
+        a = trace_sender(3 + 2 * k + ahead, 1);
+        t = trace_sender(3 + 2 * k + ahead, 2);
+        g = 16'(4000 + 100 * k);
+        write_state(a, 4'd15, 12'd0, g, g, g);
+        write_state(t, 4'd15, 12'd0, g, g, g);
+        trace_begin();
+        t0 = trace_base;
+        w = state_word(4'd15, 12'd0, g + 16'd20000, g + 16'd20000, g + 16'd20000);
+        if (ahead)
+          send_at(0, config_desc(1'b1, ADDR_STATE + 16'(t), 8'd3, state_word(4'd15, 12'd1, g, g, g), junk()));
+        send_at(ahead, config_desc(1'b1, ADDR_STATE + 16'(a), 8'd3, state_word(4'd15, 12'd1, g, g, g), junk()));
+        send_at(ahead + k, config_desc(1'b1, ADDR_STATE + 16'(a), 8'd4, w, junk()));
+        cycles(60);
+        if (ahead)
+          expect_grants(a, t0, g, 0, 1, 0, 0, $sformatf("trace 3 at distance %0d, behind an admission", k));
+        else
+          expect_grants(a, t0, g, 0, 1, 0, 0, $sformatf("trace 3 at distance %0d", k));
+        read_expect(ADDR_STATE + 16'(a), w, $sformatf("trace 3 at distance %0d: written word", k));
+      end
+    end
+
+    step("trace 4a: request-to-send for A, data for A one cycle later");
+    a = trace_sender(30, 1);
+    g = 16'd6000;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd1, junk()));
+    send_at(1, data_desc(11'(a), 16'd1, g, 5'd2, junk()));
+    wait_responses();
+    cycles(60);
+    expect_grants(a, t0, g, 1, 1, 0, 0, "trace 4a");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd1, g + 16'd2, g + 16'd2), "trace 4a: A's word");
+
+    step("trace 4b: requests for A to G + 1 and G + 2 on consecutive cycles");
+    a = trace_sender(31, 1);
+    g = 16'd6100;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd1, junk()));
+    send_at(1, rts_desc(11'(a), g + 16'd2, junk()));
+    cycles(60);
+    expect_grants(a, t0, g, 2, 2, 0, 0, "trace 4b");
+    t1 = cycle;
+    request(a, g + 16'd2);
+    cycles(40);
+    expect_grants(a, t1, g + 16'd2, 0, 0, 1, 1, "trace 4b, repeated request");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd2, g, g), "trace 4b: A's word");
+
+    step("two data descriptors for A on consecutive cycles");
+    a = trace_sender(32, 1);
+    g = 16'd6200;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    send_at(0, data_desc(11'(a), 16'd1, g + 16'd1, 5'd3, junk()));
+    send_at(1, data_desc(11'(a), 16'd2, g, 5'd1, junk()));
+    wait_responses();
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g, g + 16'd4, g + 16'd4), "consecutive data: A's word");
+    read_expect(ADDR_BITMAP + 16'(a), 64'd0, "consecutive data: A's bitmap");
+
+    step("request-to-send for A, data for B five cycles later");
+    a = trace_sender(33, 1);
+    b = trace_sender(34, 1);
+    g = 16'd6300;
+    gb = 16'd6400;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    write_state(b, 4'd15, 12'd0, gb, gb, gb);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd1, junk()));
+    send_at(5, data_desc(11'(b), 16'd1, gb + 16'd1, 5'd2, junk()));
+    wait_responses();
+    cycles(60);
+    expect_grants(a, t0, g, 1, 1, 0, 0, "request then data of another sender");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd1, g, g), "request then data: A's word");
+    read_expect(ADDR_STATE + 16'(b), state_word(4'd15, 12'd0, gb, gb + 16'd3, gb), "request then data: B's word");
+    read_expect(ADDR_BITMAP + 16'(b), 64'h6, "request then data: B's bitmap");
+
+    // The second request adds nothing. Its size-0 grant may be served by the
+    // normal grant if the entry is still eligible when its turn comes.
+    step("two requests for A to G + 2 on consecutive cycles");
+    a = trace_sender(35, 1);
+    g = 16'd6500;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd2, junk()));
+    send_at(1, rts_desc(11'(a), g + 16'd2, junk()));
+    cycles(60);
+    expect_grants(a, t0, g, 2, 2, 0, 1, "repeated request to G + 2");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd2, g, g), "repeated request: A's word");
+
+    step("request for A to G + 2, then to G");
+    a = trace_sender(36, 1);
+    g = 16'd6600;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd2, junk()));
+    send_at(1, rts_desc(11'(a), g, junk()));
+    cycles(60);
+    expect_grants(a, t0, g, 2, 2, 0, 1, "request to G after G + 2");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd2, g, g), "request to G: A's word");
+
+    step("request for A, data for B and C, write of C's word at cycles 0 to 3");
+    a = trace_sender(37, 1);
+    b = trace_sender(38, 1);
+    c = trace_sender(39, 1);
+    g = 16'd6700;
+    gb = 16'd6800;
+    gc = 16'd6900;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    write_state(b, 4'd15, 12'd0, gb, gb, gb);
+    write_state(c, 4'd15, 12'd0, gc, gc, gc);
+    trace_begin();
+    t0 = trace_base;
+    w = state_word(4'd7, 12'd0, gc + 16'd100, gc + 16'd50, gc + 16'd50);
+    send_at(0, rts_desc(11'(a), g + 16'd1, junk()));
+    send_at(1, data_desc(11'(b), 16'd1, gb, 5'd3, junk()));
+    send_at(2, data_desc(11'(c), 16'd1, gc + 16'd1, 5'd2, junk()));
+    send_at(3, config_desc(1'b1, ADDR_STATE + 16'(c), 8'd5, w, junk()));
+    wait_responses();
+    cycles(60);
+    expect_grants(a, t0, g, 1, 1, 0, 0, "request with a full write buffer");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd1, g, g), "full buffer: A's word");
+    read_expect(ADDR_STATE + 16'(b), state_word(4'd15, 12'd0, gb, gb + 16'd3, gb + 16'd3), "full buffer: B's word");
+    read_expect(ADDR_BITMAP + 16'(b), 64'd0, "full buffer: B's bitmap");
+    read_expect(ADDR_STATE + 16'(c), w, "full buffer: C's written word");
+    read_expect(ADDR_BITMAP + 16'(c), 64'h6, "full buffer: C's bitmap");
+
+    step("duplicated request-to-send");
+    a = trace_sender(40, 1);
+    g = 16'd7000;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, rts_desc(11'(a), g + 16'd40, junk()));
+    send_at(1, rts_desc(11'(a), g + 16'd40, junk()));
+    send_at(4, rts_desc(11'(a), g + 16'd40, junk()));
+    cycles(60);
+    expect_grants(a, t0, g, 40, 40, 0, 2, "duplicated request");
+    t1 = cycle;
+    request(a, g + 16'd40);
+    cycles(40);
+    expect_grants(a, t1, g + 16'd40, 0, 0, 1, 1, "duplicated request, repeated once more");
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd40, g, g), "duplicated request: A's word");
+
+    // A's admission read finds the bank read by a header in every cycle. The
+    // read may wait 8 cycles before it holds the bank at C1, so it is bounded.
+    step("write giving A demand, data for A, then data for the rest of the bank in every cycle");
+    a = trace_sender(41, 3);
+    g = 16'd7100;
+    write_state(a, 4'd15, 12'd0, g, g, g);
+    for (int j = 0; j < 8; j++)
+      write_state(trace_sender(30 + j, 3), 4'd15, 12'd0, 16'd0, 16'd0, 16'd0);
+    trace_begin();
+    t0 = trace_base;
+    send_at(0, config_desc(1'b1, ADDR_STATE + 16'(a), 8'd6, state_word(4'd15, 12'd4, g, g, g), junk()));
+    send_at(3, data_desc(11'(a), 16'd1, g, 5'd1, junk()));
+    for (int i = 0; i < 200; i++)
+      send(data_desc(11'(trace_sender(30 + i % 8, 3)), 16'(i), 16'(i / 8), 5'd1, junk()));
+    t1 = -1;
+    while (t1 < 0 && cycle < t0 + 300) begin
+      @(posedge core_clk);
+      foreach (grant_log[i])
+        if (t1 < 0 && grant_log[i].sender == 11'(a) && grant_log[i].at >= t0)
+          t1 = grant_log[i].at;
+    end
+    $display("rce_tb: cycle %0d: first grant of sender %0d at edge a + %0d, %0d headers still queued",
+             cycle, a, t1 - t0, header_queue.size());
+    if (t1 < 0 || t1 - t0 > ADMISSION_BOUND)
+      fail($sformatf("sender %0d given demand at edge %0d first granted at %0d, bound a + %0d",
+                     a, t0, t1, ADMISSION_BOUND));
+    wait_responses();
+    cycles(40);
+    read_expect(ADDR_STATE + 16'(a), state_word(4'd15, 12'd0, g + 16'd4, g + 16'd1, g + 16'd1),
+                "admission under a stream of data: A's word");
   endtask
 
   // Hazards
@@ -1157,6 +1508,7 @@ module rce_tb;
     write_reg(ADDR_CTRL, 64'd1);
     write_reg(ADDR_IDLE_LIMIT, 64'd64);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd512);
+    model_traces();
 
     s0 = 9;
     write_state(s0, 4'd15, 12'd0, 16'd1000, 16'd1000, 16'd1000);
@@ -1383,6 +1735,22 @@ module rce_tb;
     read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd0, 16'd120, 16'd100, 16'd100),
                 "sender given demand by a write");
 
+    // The pending set keeps its bits in groups of 32 sender IDs
+    // Each sender is granted 4 records, waits for data at its limit, and gets the
+    // other 4 once the data arrives. It is admitted once.
+    step("writes giving demand, one sender in each group of the pending set");
+    for (int group = 0; group < 64; group++) begin
+      s = 32 * group + (group + 12) % 32;
+      write_state(s, 4'd0, 12'd8, 16'd100, 16'd100, 16'd100);
+      cycles(30);
+      send(data_desc(11'(s), 16'd1, 16'd100, 5'd4, junk()));
+    end
+    wait_responses();
+    cycles(100);
+    for (int group = 0; group < 64; group++)
+      read_expect(ADDR_STATE + 16'(32 * group + (group + 12) % 32),
+                  state_word(4'd0, 12'd0, 16'd108, 16'd104, 16'd104), $sformatf("sender of group %0d given demand", group));
+
     // Each read evicts the entry and returns the credit edge that its write-back captured
     step("reads of a resident sender");
     write_reg(ADDR_QUANTUM, 64'd8);
@@ -1492,6 +1860,35 @@ module rce_tb;
     read_expect(ADDR_STATE + 16'(s), state_word(4'd7, 12'd0, 16'd40, 16'd32, 16'd32), "grants end at 40");
     if (grants_to(s, 16'd40, 8) != 1)
       fail("request to 40: last grant of 8 not seen");
+
+    // The sender loses the grant to 832 and repeats its request. It adds nothing, so
+    // a size-0 grant at 832 tells the sender its credit edge.
+    step("lost grant");
+    s = 310;
+    write_state(s, 4'd15, 12'd0, 16'd800, 16'd800, 16'd800);
+    wait_sent();
+    lossy_sender = s;
+    lossy_heard = 16'd800;
+    lossy_edge = 16'd832;
+    lossy_armed = 1'b1;
+    traffic_records = 16;
+    traffic_on[s] = 1'b1;
+    request(s, 16'd832);
+    cycles(80);
+    if (lost_grants != 1)
+      fail("lost grant: no grant to 832 was dropped");
+    read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd0, 16'd832, 16'd816, 16'd816), "sender after the lost grant");
+    begin
+      longint t1;
+      t1 = cycle;
+      request(s, 16'd832);
+      cycles(80);
+      expect_grants(s, t1, 16'd832, 0, 0, 1, 1, "request repeated after the lost grant");
+    end
+    wait_responses();
+    read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd0, 16'd832, 16'd832, 16'd832), "sender after the recovery");
+    traffic_on[s] = 1'b0;
+    lossy_sender = -1;
 
     step("duplicates and window edges");
     s = 301;
@@ -1661,9 +2058,158 @@ module rce_tb;
     return 32 * group + 20;
   endfunction
 
+  // Senders of one bank for the admission order with every entry taken
+  function automatic int scarce_sender(int i);
+    return 1045 + 8 * i;
+  endfunction
+
+  // Senders of the active-set steps below: IDs 0 to 15 of groups of 32 from
+  // 1088 on, clear of the other senders of this run
+  function automatic int fresh_sender(int n);
+    return 1088 + 32 * (n / 16) + n % 16;
+  endfunction
+
+  // An entry that has been ineligible for IDLE_LIMIT cycles gives way to a
+  // pending sender, wherever it sits. The other entries stay eligible, so only
+  // that one can. Entries are taken lowest first, and every round ends with all
+  // of them retired, so a round also finds any entry that failed to retire.
+  task automatic idle_entry_every_position();
+    // From the request: 6 until the new IDLE_LIMIT reloads the deadlines, 32 of
+    // it, 12 for the write-back and the admission read, up to 32 picks of a full
+    // set and 4 for the link, with 10 to spare
+    localparam int WAITING_BOUND = 96;
+    int stuck;
+    int waiting;
+    step("an ineligible entry gives way, at each position of the active set");
+    stuck = fresh_sender(95);
+    write_reg(ADDR_IDLE_LIMIT, 64'hffff);
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'hffff);
+
+    // The last sender admitted lies between the stuck sender and the waiting ones,
+    // so each waiting sender comes first in the round-robin order
+    write_state(fresh_sender(96), 4'd15, 12'd1, 16'd0, 16'd0, 16'd0);
+    cycles(60);
+
+    for (int position = 0; position < ACTIVE_ENTRIES; position++) begin
+      bit [15:0] x;
+      int busy;
+      x = 16'(1000 * position);
+      waiting = fresh_sender(97 + position);
+      write_reg(ADDR_IDLE_LIMIT, 64'hffff);
+      write_reg(ADDR_QUANTUM, 64'd1);
+      for (int i = 0; i < ACTIVE_ENTRIES - 1; i++)
+        write_state(fresh_sender(64 + i), 4'd15, 12'd0, x, x, x);
+      write_state(stuck, 4'd0, 12'd0, x + 16'd4, x, x);
+      write_state(waiting, 4'd15, 12'd0, x, x, x);
+      wait_sent();
+      cycles(20);
+      clear_wait_marks();
+      busy = 0;
+      for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+        if (k == position)
+          request(stuck, x + 16'd8);
+        else begin
+          request(fresh_sender(64 + busy), x + 16'd64);
+          busy++;
+        end
+      end
+      wait_sent();
+      cycles(40);
+      for (int i = 0; i < ACTIVE_ENTRIES - 1; i++)
+        check_wait_bound(fresh_sender(64 + i), 60, $sformatf("busy sender, stuck entry at %0d,", position));
+      request(waiting, x + 16'd4);
+      write_reg(ADDR_IDLE_LIMIT, 64'd32);
+      cycles(WAITING_BOUND + 20);
+      $display("rce_tb: cycle %0d: stuck entry at %0d, waiting sender granted %0d cycles after its request",
+               cycle, position, first_grant_at[waiting] - asked_at[waiting]);
+      check_wait_bound(waiting, WAITING_BOUND, $sformatf("waiting sender, stuck entry at %0d,", position));
+
+      write_reg(ADDR_QUANTUM, 64'd16);
+      send(data_desc(11'(stuck), 16'(position), x, 5'd4, junk()));
+      drain(40);
+    end
+  endtask
+
+  // Every entry retires once nothing is pending, so a full set of new senders
+  // finds a full set of free entries afterwards. Each sender takes 4 records at
+  // its limit and holds its entry until its data arrives.
+  task automatic every_entry_retires();
+    step("every entry retires");
+    write_reg(ADDR_IDLE_LIMIT, 64'hffff);
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'hffff);
+    for (int i = 0; i < 2 * ACTIVE_ENTRIES; i++)
+      write_state(fresh_sender(i), 4'd0, 12'd0, 16'd0, 16'd0, 16'd0);
+    wait_sent();
+    cycles(20);
+    for (int round = 0; round < 2; round++) begin
+      clear_wait_marks();
+      for (int i = 0; i < ACTIVE_ENTRIES; i++)
+        request(fresh_sender(ACTIVE_ENTRIES * round + i), 16'd8);
+      wait_sent();
+      cycles(60);
+      for (int i = 0; i < ACTIVE_ENTRIES; i++)
+        check_wait_bound(fresh_sender(ACTIVE_ENTRIES * round + i), 60, $sformatf("sender of full set %0d", round + 1));
+      for (int i = 0; i < ACTIVE_ENTRIES; i++)
+        send(data_desc(11'(fresh_sender(ACTIVE_ENTRIES * round + i)), 16'd1, 16'd0, 5'd4, junk()));
+      wait_responses();
+      drain(40);
+      read_expect(ADDR_STATE + 16'(fresh_sender(ACTIVE_ENTRIES * round)), state_word(4'd0, 12'd0, 16'd8, 16'd4, 16'd4),
+                  "retired sender");
+    end
+  endtask
+
+  // Every entry is given up at once: a full set of ineligible senders reaches
+  // RESIDENCY_LIMIT while 32 senders pend. Each entry is free from its write-back
+  // on, and the pending senders take the freed entries in turn with the
+  // write-backs still to come, so they are granted at the pace of the admission
+  // reads and not after the whole set has been written back.
+  task automatic expiry_refill();
+    localparam int REFILL_WINDOW = 40;
+    longint t0;
+    int refilled;
+    step("entries given up together are refilled as they free");
+    write_reg(ADDR_IDLE_LIMIT, 64'hffff);
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'hffff);
+
+    // The last sender admitted lies below the pending ones, which then come in
+    // ID order ahead of the senders given up
+    write_state(fresh_sender(130), 4'd15, 12'd1, 16'd0, 16'd0, 16'd0);
+    for (int i = 0; i < ACTIVE_ENTRIES; i++) begin
+      write_state(fresh_sender(131 + i), 4'd15, 12'd0, 16'd0, 16'd0, 16'd0);
+      write_state(fresh_sender(131 + ACTIVE_ENTRIES + i), 4'd0, 12'd0, 16'd4, 16'd0, 16'd0);
+    end
+    wait_sent();
+    cycles(20);
+    for (int i = 0; i < ACTIVE_ENTRIES; i++)
+      request(fresh_sender(131 + ACTIVE_ENTRIES + i), 16'd8);
+    for (int i = 0; i < ACTIVE_ENTRIES; i++)
+      request(fresh_sender(131 + i), 16'd8);
+    wait_sent();
+    cycles(40);
+    clear_wait_marks();
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'd16);
+    wait_sent();
+    t0 = last_accept;
+    cycles(16 + REFILL_WINDOW);
+    refilled = 0;
+    for (int i = 0; i < ACTIVE_ENTRIES; i++)
+      if (first_grant_at[fresh_sender(131 + i)] >= 0)
+        refilled++;
+    $display("rce_tb: cycle %0d: %0d pending senders granted within %0d cycles of the residency change",
+             cycle, refilled, cycle - t0);
+    if (refilled < 3)
+      fail($sformatf("only %0d of %0d pending senders granted in the %0d cycles after RESIDENCY_LIMIT fell to 16",
+                     refilled, ACTIVE_ENTRIES, cycle - t0));
+    for (int i = 0; i < ACTIVE_ENTRIES; i++)
+      send(data_desc(11'(fresh_sender(131 + ACTIVE_ENTRIES + i)), 16'd1, 16'd0, 5'd4, junk()));
+    drain(60);
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'hffff);
+    write_reg(ADDR_QUANTUM, 64'd4);
+  endtask
+
   task automatic test_overflow();
     int parked;
-    max_cycles = 16000;
+    max_cycles = 40000;
     power_on();
     write_reg(ADDR_QUANTUM, 64'd4);
     write_reg(ADDR_IDLE_LIMIT, 64'hffff);
@@ -1680,6 +2226,30 @@ module rce_tb;
       if (first_grant_at[spread(0, i)] < 0)
         fail($sformatf("silent sender %0d (number %0d) not admitted to an active set of %0d entries",
                        spread(0, i), i + 1, ACTIVE_ENTRIES));
+
+    // A asks with every entry taken, a write gives B demand and C asks right behind
+    // it. No sender has been admitted in this run, so the round-robin order by ID
+    // is A, B, C, and each waits for an entry of its own.
+    step("admission order with every entry taken");
+    for (int i = 0; i < 3; i++)
+      write_state(scarce_sender(i), 4'd0, 12'd0, 16'd0, 16'd0, 16'd0);
+    clear_wait_marks();
+    trace_begin();
+    send_at(0, rts_desc(11'(scarce_sender(0)), 16'd8, junk()));
+    send_at(1, config_desc(1'b1, ADDR_STATE + 16'(scarce_sender(1)), 8'd1, state_word(4'd0, 12'd8, 16'd0, 16'd0, 16'd0), junk()));
+    send_at(2, rts_desc(11'(scarce_sender(2)), 16'd8, junk()));
+    cycles(80);
+    for (int freed = 0; freed <= 3; freed++) begin
+      for (int i = 0; i < 3; i++)
+        if ((first_grant_at[scarce_sender(i)] >= 0) != (i < freed))
+          fail($sformatf("sender %0d, number %0d of the three pending in ID order, granted %0d with %0d entries freed",
+                         scarce_sender(i), i + 1, first_grant_at[scarce_sender(i)] >= 0, freed));
+      if (freed < 3) begin
+        traffic_on[spread(0, freed)] = 1'b1;
+        send(data_desc(11'(spread(0, freed)), 16'd1, 16'd0, 5'd4, junk()));
+        cycles(60);
+      end
+    end
 
     // A pending sender whose demand is written to 0 is dropped at admission. Its new
     // credit edge is far from the old one, so a grant of either is told apart.
@@ -1722,7 +2292,17 @@ module rce_tb;
       traffic_on[spread(0, i)] = 1'b1;
       send(data_desc(11'(spread(0, i)), 16'd1, 16'd0, 5'd4, junk()));
     end
+    for (int i = 0; i < 3; i++) begin
+      traffic_on[scarce_sender(i)] = 1'b1;
+      send(data_desc(11'(scarce_sender(i)), 16'd1, 16'd0, 5'd4, junk()));
+    end
     cycles(300);
+
+    for (int s = 0; s < SENDERS; s++)
+      traffic_on[s] = 1'b0;
+    every_entry_retires();
+    idle_entry_every_position();
+    expiry_refill();
 
     // Busy senders keep raising their request edges
     step("rotation after RESIDENCY_LIMIT");
@@ -1962,6 +2542,13 @@ module rce_tb;
     header_current.data = '0;
     header_current.probe = 1'b0;
     header_current.final_check = 1'b0;
+    header_current.at = 0;
+    lossy_sender = -1;
+    lossy_armed = 1'b0;
+    lossy_edge = '0;
+    lossy_heard = '0;
+    lost_grants = 0;
+    trace_base = 0;
     for (int i = 0; i < 256; i++) begin
       read_seen[i] = 1'b0;
       read_value[i] = '0;
