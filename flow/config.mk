@@ -66,6 +66,7 @@ export M8_ROW_WIDTH = 0.14
 export M8_MACRO_WIDTH = 0.2
 export M8_PACKED_WIDTH = 0.46
 export STACK_CUT_PITCH = 0.114
+export RAIL_STACK_COLUMNS = 3
 export TOP_LAYER_RES = 0.01
 export INPUT_ACTIVITY = 0.1
 

@@ -37,6 +37,10 @@ def main():
     # Every LEF macro is drawn from its LEF, FOREIGN or not, so that the SRAM,
     # which the kit ships without a layout, gets its pins
     options.lefdef_config.macro_resolution_mode = 1
+    # The SRAM's LEF obstruction stops 24 nm short of its pins, which the DRC
+    # deck reads as an M4 spacing fault inside the macro, so obstructions are
+    # left out of the GDS. Sign-off's routing check still reads them from the LEF.
+    options.lefdef_config.produce_obstructions = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)

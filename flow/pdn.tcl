@@ -72,9 +72,10 @@ add_pdn_stripe -grid core -layer M8 -width $packed_width -spacing $m8_spacing \
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
     -offset [expr {$m9_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-# Stacks from the rails keep to two columns of cuts, so that each closes as few
-# vertical signal tracks as it can; the cut pitch keeps V6 and V8 apart
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $::env(STACK_CUT_PITCH) -max_columns 2
+# Stacks from the rails take three columns of cuts: two left the pass-through
+# strips 0.1% over the drop limit at the workload's activity. The cut pitch
+# keeps V6 and V8 apart
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $::env(STACK_CUT_PITCH) -max_columns $::env(RAIL_STACK_COLUMNS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(STACK_CUT_PITCH)
 
 # Macros' supply stripes
