@@ -138,3 +138,4 @@ ci-self-test: test-check-floorplan test-own-checks
 include flow/backend.mk
 include checks/checks.mk
 include model/model.mk
+include flow/views.mk

@@ -18,8 +18,14 @@ this page.
 Views
 -----
 
-``make final`` builds the routed views from a clean checkout, and the other
-files below are written by earlier stages of the same flow.
+``make views`` collects the hand-off views of the routed block in
+``build/flow/views/``. It runs the final stage first where that is out of
+date, writes the abstract, the parasitics and the timing models from the final
+database, and copies the netlist, the GDS, the constraints and the
+pass-through pin order beside them. The target fails when any of these files
+is missing or empty, or when a fresh OpenROAD session cannot read the
+abstract, the models and the SPEF back against the netlist. The last four
+files in the table are written by stages of the same flow and are not copied.
 
 .. list-table::
    :header-rows: 1
@@ -28,31 +34,49 @@ files below are written by earlier stages of the same flow.
      - File
      - Written by
      - Notes
+   * - LEF abstract
+     - ``build/flow/views/rce.lef``
+     - ``make views``
+     - the outline, the signal pins and the VDD and VSS pins on M9, with
+       every layer from M1 to M9 blocked over the whole block
+   * - Liberty timing models
+     - ``build/flow/views/rce_MODE_CORNER.lib``, for MODE ``func`` or
+       ``shift`` and CORNER ``ss``, ``tt`` or ``ff``
+     - ``make views``
+     - six files, each with one cell ``rce`` in a library of the file's
+       name, timed on the SPEF below with propagated clocks; timing only,
+       no power
+   * - SPEF
+     - ``build/flow/views/rce.spef``
+     - ``make views``
+     - the routed signal nets with their coupling capacitance, extracted with
+       the platform's rules; one file for SS, TT and FF, because the kit has
+       a single set of extraction rules
+   * - Netlist
+     - ``build/flow/views/rce.v``
+     - ``make views``, copied from ``make final``
+     - the routed netlist with scan stitched, fillers left out, no supply pins
+   * - GDS
+     - ``build/flow/views/rce.gds``
+     - ``make views``, copied from ``make final``
+     - the kit's cell layouts merged, and each SRAM as a black box with its
+       LEF pins and outline
+   * - Constraints
+     - ``build/flow/views/func.sdc``, ``build/flow/views/shift.sdc``
+     - ``make views``, copied from ``constraints/``
+     - one SDC for each mode, in ps and fF, kept by hand
+   * - Pass-through pin order
+     - ``build/flow/views/pt_pin_order.txt``
+     - ``make views``, copied from ``make floorplan``
+     - see Pins
    * - Routed DEF
      - ``build/flow/final/rce.def``
      - ``make final``
      - placement, routing, fill and the power grid
-   * - Netlist
-     - ``build/flow/final/rce.v``
-     - ``make final``
-     - the routed netlist with scan stitched, fillers left out, no supply pins
-   * - GDS
-     - ``build/flow/final/rce.gds``
-     - ``make final``
-     - the kit's cell layouts merged, and each SRAM as a black box with its
-       LEF pins and outline
    * - Layout picture
      - ``build/flow/image/rce_routed.png``
      - ``make image-final``
      - drawn from the GDS
-   * - Constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - kept by hand
-     - one SDC for each mode, in ps and fF
-   * - Pass-through pin order
-     - ``build/flow/floorplan/pt_pin_order.txt``
-     - ``make floorplan``
-     - see Pins
    * - Scan chains
      - ``build/flow/scan_stitch/chains.txt``
      - ``make scan_stitch``
@@ -61,23 +85,18 @@ files below are written by earlier stages of the same flow.
      - ``build/flow/ir/sources.toml``
      - ``make ir``
      - see Power
-   * - LEF abstract
-     - none
-     -
-     - not produced yet
-   * - Liberty timing model
-     - none
-     -
-     - not produced yet
-   * - SPEF
-     - none
-     -
-     - not produced yet; the final stage extracts parasitics for its own
-       timing report only
 
-Until the LEF, Liberty and SPEF views exist, the chip can place the block
-from its DEF and GDS and can time it only flat, from the netlist with
-parasitics of its own extraction.
+The chip can place the block from its LEF and time it from the Liberty models,
+or time it flat from the netlist and the SPEF. Each model is written in a
+session that loads only its own corner's libraries, from its mode's SDC
+without the ``set_driving_cell`` line, so that the fast corner's arcs never
+take the slow corner's clock-to-output and no arc counts the input driver that
+the SDC assumes. A model carries the clock latency to the block's registers,
+so the chip balances its own tree against it. Ports with no timing path inside
+the block have no arcs. These are the descriptor bits that the interface page
+gives as zero, the header bits that the engine ignores, and ``scan_en``, which
+each mode holds by case analysis. Timing through the SRAMs in the SS and FF
+models rests on their typical-only model and is an estimate.
 
 Pins
 ----
@@ -402,7 +421,9 @@ Known limits
 - The GDS holds each SRAM as a black box with the pins and outline of its LEF,
   because the kit has no layout of it. DRC and LVS of the chip see the same
   black box.
-- The Makefile builds no LEF, Liberty or SPEF view of the block yet.
+- ``make views`` has been run, and its views read back, only on a routed
+  database built from earlier floorplan and power grid scripts, not yet on
+  the delivered one.
 - ASAP7's technology LEF has no antenna rules, so the antenna check of the
   block finds nothing, and wires that the chip brings to the block's pins are
   not checked by it.

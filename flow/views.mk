@@ -1,0 +1,73 @@
+# rce: hand-off views of the final database, in one folder. Included by the
+# Makefile.
+
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+FINAL = $(FLOW_DIR)/final/$(DESIGN)
+VIEWS_COMMON = flow/views.tcl flow/views.mk
+
+# Timing models, one for each mode and corner
+VIEW_MODES = func shift
+VIEW_CORNERS = ss tt ff
+VIEW_LIBS_ss = $(SLOW_LIBS)
+VIEW_LIBS_tt = $(TYPICAL_LIBS)
+VIEW_LIBS_ff = $(FAST_LIBS)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
+
+VIEWS = $(DESIGN).lef $(DESIGN).spef $(VIEW_MODELS) $(addsuffix .sdc,$(VIEW_MODES)) \
+  $(DESIGN).v $(DESIGN).gds pt_pin_order.txt
+
+.PHONY: views check-views
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
+	$(MAKE) --no-print-directory check-views
+
+# Abstract and parasitics
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).spef &: $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL).odb $(call layout,flow/views.tcl,$(VIEWS_WORK)/abstract.log)
+
+# The models' constraints are the mode's own without set_driving_cell.
+# OpenROAD's write_timing_model counts the driving cell into every arc, the
+# clock port's too, which gives the top hold slack that the block lacks. The
+# router's own model came out the same with and without it.
+define view_sdc
+$(VIEWS_WORK)/$(1).sdc: $(call stamps,constraints/$(1).sdc flow/views.mk)
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1).sdc > $$@
+	@if grep -n set_driving_cell $$@; then echo "$$@ still names a driving cell"; rm $$@; exit 1; fi
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+# One session for each model, with that corner's libraries alone
+define view_model
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_WORK)/$(1).sdc $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
+	VIEW=$(1)_$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_SDC=$(VIEWS_WORK)/$(1).sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  STAGE_INPUT=$(FINAL).odb $$(call layout,flow/views.tcl,$(VIEWS_WORK)/$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# Copies: the constraints as signed off, the routed netlist and GDS, and the
+# pass-through pin order, which the floorplan wrote for this database
+$(addprefix $(VIEWS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEWS_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/pt_pin_order.txt: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/floorplan/pt_pin_order.txt $@
+
+# Every view present and not empty, then read back in a fresh OpenROAD session
+check-views:
+	@missing=0; for view in $(VIEWS); do \
+	  if [ ! -s $(VIEWS_DIR)/$$view ]; then echo "views: $(VIEWS_DIR)/$$view is missing or empty"; missing=1; fi; \
+	done; test $$missing -eq 0
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODELS="$(VIEW_MODELS)" openroad -exit -no_init -threads $(THREADS) flow/views_check.tcl \
+	  > $(VIEWS_WORK)/check.log 2>&1 || { tail -20 $(VIEWS_WORK)/check.log; exit 1; }
+	@grep "^views:" $(VIEWS_WORK)/check.log; ls -l $(addprefix $(VIEWS_DIR)/,$(VIEWS))

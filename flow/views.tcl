@@ -1,0 +1,43 @@
+# Hand-off views of the final database: the abstract and the parasitics, or
+# the timing model of one mode at one corner
+
+set_thread_count $::env(THREADS)
+
+set design $::env(DESIGN)
+set views_dir $::env(VIEWS_DIR)
+set spef $views_dir/$design.spef
+set view $::env(VIEW)
+
+# A model is written in a session of its own, with its corner's libraries
+# alone. With a second corner loaded, OpenROAD's write_timing_model gives
+# every model the slow corner's clock-to-output, which hides hold misses at
+# the top.
+if {$view ne "abstract"} {
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
+}
+read_db $::env(STAGE_INPUT)
+
+if {$view eq "abstract"} {
+    # Abstract
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+    # Parasitics. The kit has one set of extraction rules, so the one file
+    # serves every corner.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+} else {
+    read_spef $spef
+
+    # The port budgets count from the mean register arrival on the routed
+    # tree, so the constraints come after the wires
+    set ::clock_tree_built 1
+    tee -variable messages [list read_sdc $::env(VIEW_SDC)]
+    if {[regexp {WARNING STA-|ERROR} $messages]} {
+        error "the constraints name objects that the design lacks: $messages"
+    }
+    set_propagated_clock [all_clocks]
+
+    write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib
+}
