@@ -35,11 +35,35 @@ from = ["core_rst_n", "dp_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "dp_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizers' first stages take scan data, and the reset pins are held inactive by the tester"
+# Reserved bits of the links
+[[allow]]
+what = "constant_output"
+names = [
+  "ack_data[112]", "ack_data[113]", "ack_data[114]", "ack_data[127]",
+  "ack_data[64]", "ack_data[65]", "ack_data[66]", "ack_data[67]",
+  "ack_data[68]", "ack_data[69]", "ack_data[70]", "ack_data[71]",
+  "ack_data[72]", "ack_data[73]", "ack_data[74]", "ack_data[75]",
+  "ack_data[76]", "ack_data[77]", "gnt_data[0]", "gnt_data[1]",
+  "gnt_data[2]", "gnt_data[3]", "gnt_data[4]", "gnt_data[5]",
+  "gnt_data[6]", "gnt_data[7]", "gnt_data[8]", "gnt_data[9]",
+  "gnt_data[10]", "gnt_data[11]", "gnt_data[12]", "gnt_data[13]",
+  "gnt_data[14]", "gnt_data[15]", "gnt_data[16]", "gnt_data[17]",
+  "gnt_data[18]", "gnt_data[19]", "gnt_data[20]", "gnt_data[21]",
+  "gnt_data[22]", "gnt_data[23]", "gnt_data[24]", "gnt_data[25]",
+  "gnt_data[26]", "gnt_data[27]", "gnt_data[28]", "gnt_data[29]",
+  "gnt_data[30]", "gnt_data[31]"
+]
+reason = "reserved response and grant bits, and the upper bit of the response kind, are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_data[112]", "hdr_data[113]", "hdr_data[114]", "hdr_data[73]",
+  "hdr_data[74]", "hdr_data[64]", "hdr_data[65]", "hdr_data[66]",
+  "hdr_data[67]", "hdr_data[68]", "hdr_data[69]", "hdr_data[70]",
+  "hdr_data[71]"
+]
+reason = "reserved bits of the header descriptor, which the engine ignores by the interface specification"
 
 # Power, fed at the bumps: 16 um pads, each net's bumps 50 um apart, the other
 # net's grid shifted by half a pitch. The points below are written by the flow's
