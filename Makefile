@@ -139,3 +139,7 @@ include flow/backend.mk
 include checks/checks.mk
 include model/model.mk
 include flow/views.mk
+
+# The README's small picture of the routed layout (committed, made here)
+doc-image: $(FLOW_DIR)/final/$(DESIGN).gds
+	python3 flow/image_routed.py --gds $< --out doc/layout.png --width 600
