@@ -14,7 +14,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export RTL_FILES FLOW_SDC
 export FLOORPLAN_REPORT = $(FLOW_DIR)/floorplan/floorplan.txt
 
-.PHONY: ci ci-function ci-self-test all synth floorplan pdn scan_swap place scan_stitch detail_place \
+.PHONY: ci ci-function ci-self-test signoff doc-image all synth floorplan pdn scan_swap place scan_stitch detail_place \
   pt_route ir image equiv early check-floorplan test-check-floorplan cell-mix kit-update ci-flow clean-flow scratch
 
 all: detail_place cell-mix pt_route ir image check-floorplan kit-update
@@ -143,3 +143,8 @@ include flow/views.mk
 # The README's small picture of the routed layout (committed, made here)
 doc-image: $(FLOW_DIR)/final/$(DESIGN).gds
 	python3 flow/image_routed.py --gds $< --out doc/layout.png --width 600
+
+# The whole sign-off from a clean checkout: every stage to GDS and the views,
+# the sign-off command, then the project's own checks on the final netlist
+signoff: final views
+	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) own-checks || status=1; exit $$status

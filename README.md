@@ -31,7 +31,7 @@ estimates; "sign-off" figures are the `signoff` command's.
 | Cells at synthesis | about 50,000 | 51,754 (ACTIVE_DEPTH 32) | `synth_depth32` (94ec6bf) |
 | Die | 1.5:1, 53% starting utilization | 237.33 x 158.22 um, 52.92% | `place_grid_frozen` |
 | Static IR drop per rail | 2.5% | VSS 2.61% (open, see below) | sign-off `signoff_1` |
-| SLVT share | at most 32% of cells | 6.4% | `make final` (4fab2de) |
+| SLVT share | at most 32% of cells | 6.9% (4,976 of 72,239 cells) | `make own-checks` on `make final` (4fab2de) |
 | Signal layers, power layers | M1 to M7, M8 and M9 | as specified | `check_floorplan.py`; sign-off routing |
 | Late kit update exposure | counted at first synthesis | 4.36% of instances | `synth_depth32` |
 
