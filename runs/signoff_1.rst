@@ -7,10 +7,12 @@ rail-stack columns), with the sign-off configuration of ca8d9cf and the bench
 of de2274f. It was the first run of every check on a routed GDS, in both
 modes at SS, TT and FF.
 
-Of the checks that finished, all passed but four. Slack, electrical, clocks'
-corners, parasitics, routing, LVS, gate-level simulation, equivalence,
-coverage and mutants passed. Setup was +50.4 ps at SS and hold +15.7 ps at FF,
-in both modes.
+The run ended SIGNOFF FAIL with 24 checks passed and five failed: structure,
+crossings, DRC, the static drop and record. Slack, electrical, clocks, sdc,
+constrained, exceptions, corners, parasitics, routing, LVS, power, gate-level
+simulation, equivalence, coverage, mutants and goals passed. Setup was
++50.4 ps at SS and hold +15.5 ps, in both modes; power was 54.7 mW on the
+workload.
 
 .. code-block:: text
 
@@ -21,6 +23,8 @@ in both modes.
    FAIL  drc          fail rule/M4.S.2: 158 of 'Min. horizontal spacing between M4 : 40nm'
                       at (83.11, 68.12) in rce ... stock blocks have none
    FAIL  ir           fail drop/VSS: 2.6066 % (at most 2.5), 18.2 mV at rebuffer1616 (12.933, 41.04)
+   ERROR record       error run: runs/signoff.csv has no row for rce: run once with --record
+   figures: ... cell_area_um2=10581 power_mw=54.654 setup_slack_ns=0.050358 hold_slack_ns=0.015508
 
 Causes and fixes
 ----------------
@@ -63,5 +67,7 @@ from 1.81% to 1.74% on VSS.
      - 158
      - see ``signoff_2``
 
-The checks clocks, sdc, constrained, exceptions, goals and record had not
-reported after 45 minutes, when the next run was started.
+The timing checks clocks, sdc, constrained and exceptions took 49 minutes,
+most of it in the audit of the SDC, whose port budgets carry a reference pin
+for every register. The record check needs a run with ``--record``, which
+this one was not.

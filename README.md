@@ -26,7 +26,7 @@ estimates; "sign-off" figures are the `signoff` command's.
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | bench `resets`, `workload` |
 | core_clk, SS 0.63 V 100 C | 1.25 ns, 30 ps uncertainty, 5% OCV | setup +50.4 ps | sign-off `signoff_1` (654eca0) |
 | dp_clk, SS | 1.00 ns | met (worst group above) | sign-off `signoff_1` |
-| Hold, SS and FF, both modes | 10 ps uncertainty | +15.7 ps at FF | sign-off `signoff_1` |
+| Hold, SS and FF, both modes | 10 ps uncertainty | +15.5 ps | sign-off `signoff_1` |
 | Scan shift | 100 MHz | met, 18 chains flush | sign-off `signoff_1`; `make own-checks` |
 | Cells at synthesis | about 50,000 | 51,754 (ACTIVE_DEPTH 32) | `synth_depth32` (94ec6bf) |
 | Die | 1.5:1, 53% starting utilization | 237.33 x 158.22 um, 52.92% | `place_grid_frozen` |
