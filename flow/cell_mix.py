@@ -6,22 +6,10 @@ import os
 import re
 import sys
 
+from check_floorplan import lef_sizes
+
 VT_SUFFIX = {"_ASAP7_75t_R": "RVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = float(words[1]) * float(words[3])
-    return sizes
 
 
 def count(netlist):
@@ -47,7 +35,7 @@ def main():
     parser.add_argument("report")
     args = parser.parse_args()
     lefs = os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
-    sizes = lef_sizes(lefs)
+    sizes = {name: width * height for name, (width, height) in lef_sizes(lefs).items()}
     masters = count(args.netlist)
     unknown = [m for m in masters if m not in sizes]
     if unknown:
