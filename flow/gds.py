@@ -37,10 +37,6 @@ def main():
     # Every LEF macro is drawn from its LEF, FOREIGN or not, so that the SRAM,
     # which the kit ships without a layout, gets its pins
     options.lefdef_config.macro_resolution_mode = 1
-    # The SRAM's LEF obstruction stops 24 nm short of its pins, which the DRC
-    # deck reads as an M4 spacing fault inside the macro, so obstructions are
-    # left out of the GDS. Sign-off's routing check still reads them from the LEF.
-    options.lefdef_config.produce_obstructions = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -50,12 +46,23 @@ def main():
 
     # Cells from the LEFs hold only their abstracts. Those of the standard
     # cells are emptied and take the kit's layouts from its GDS files. The
-    # SRAM has no layout in the kit, so it keeps its LEF pins and outline and
-    # is a black box with pins.
+    # SRAM has no layout in the kit, so it keeps only its outline and pin
+    # labels and is a black box. Its LEF draws the M4 supply stripes 24 nm
+    # from the signal pins, which the DRC deck would read as real metal.
+    outline = layout.find_layer(235, 0)
     from_def = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")}
     for cell in layout.each_cell():
         index = cell.cell_index()
-        if index == top.cell_index() or index in from_def or cell.name in macros:
+        if index == top.cell_index() or index in from_def:
+            continue
+        if cell.name in macros:
+            for layer in layout.layer_indexes():
+                if layer == outline:
+                    continue
+                shapes = cell.shapes(layer)
+                drawn = [shape for shape in shapes.each() if not shape.is_text()]
+                for shape in drawn:
+                    shapes.erase(shape)
             continue
         cell.clear()
     for path in cell_gds:

@@ -36,10 +36,13 @@ matched nothing, because sign-off does not search the shift mode for
 crossings, and it was removed.
 
 Every M4.S.2 marker lies at the pin edge of an SRAM, with a 24 nm gap between
-two shapes. The GDS drew each SRAM from its LEF, obstruction included, and the
-M4 obstruction stops 24 nm short of the pins. The GDS now leaves the
-obstruction out and keeps pins and outline (commit 4fab2de). Sign-off's
-routing check still reads the obstruction from the LEF.
+two shapes. The GDS drew each SRAM from its LEF, and the LEF draws the M4
+supply stripes of the macro 24 nm short of its signal pins. A first fix left
+the LEF obstruction out of the GDS (commit 4fab2de), which was the wrong
+cause: ``signoff_2`` still found 174 markers. The GDS now draws the SRAM as an
+outline with pin labels, as stock blocks do, and sign-off takes it as a black
+box with its LEF pins. ``signoff run --only drc,lvs`` on that GDS passed (see
+``signoff_2``).
 
 The VSS drop peaked in the west strip, among the first pass-through stage,
 whose 576 flops toggle at 1 GHz on the workload's random payload. That is a
