@@ -11,3 +11,4 @@ route_two_repairs,94ec6bf,final (sign-off),75804,12210,10669.6,237.330 x 158.220
 route_limits,94ec6bf,final (sign-off),76967,12210,10754.6,237.330 x 158.220,61.3,50.7,0.0,156.6,0.0,14.1,0 (4057 into the router's reserve),0,,,,5.0,route_limits.rst
 signoff_1,94ec6bf,sign-off (layout of 654eca0),,12210,10581,237.330 x 158.220,,50.4 (worst of all groups),0.0,,,15.5,,158 (M4.S.2),within 2.5,2.61,,,signoff_1.rst
 final_three_columns,94ec6bf,final (flow timing; layout of 4fab2de),72239,12210,,237.330 x 158.220,61,59.1,0.0,142.9,0.0,15.2,,not run,1.37 (flow),1.74 (flow),,6.9,signoff_1.rst
+signoff_2,94ec6bf,sign-off (layout of 4fab2de),72239,12210,,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,174 (M4.S.2; 0 with the SRAM as a black box),0.96,2.41,,6.9,signoff_2.rst

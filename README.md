@@ -24,25 +24,27 @@ estimates; "sign-off" figures are the `signoff` command's.
 | Header throughput, uniform mix | 990 per 1,000 cycles | 999 | bench `workload` (de2274f) |
 | Grant throughput, uniform mix | 990 per 1,000 cycles | 1,000 | bench `workload` (de2274f) |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | bench `resets`, `workload` |
-| core_clk, SS 0.63 V 100 C | 1.25 ns, 30 ps uncertainty, 5% OCV | setup +50.4 ps | sign-off `signoff_1` (654eca0) |
-| dp_clk, SS | 1.00 ns | met (worst group above) | sign-off `signoff_1` |
-| Hold, SS and FF, both modes | 10 ps uncertainty | +15.5 ps | sign-off `signoff_1` |
-| Scan shift | 100 MHz | met, 18 chains flush | sign-off `signoff_1`; `make own-checks` |
+| core_clk and dp_clk, SS 0.63 V 100 C | 1.25 ns and 1.00 ns, 30 ps uncertainty, 5% OCV | setup +20.4 ps (worst path: dp_rst_n into its synchronizer) | sign-off `signoff_2` (4fab2de) |
+| Hold, SS and FF, both modes | 10 ps uncertainty | +14.8 ps at FF | sign-off `signoff_2` |
+| Scan shift | 100 MHz | met, 18 chains flush | sign-off `signoff_2`; `make own-checks` |
 | Cells at synthesis | about 50,000 | 51,754 (ACTIVE_DEPTH 32) | `synth_depth32` (94ec6bf) |
 | Die | 1.5:1, 53% starting utilization | 237.33 x 158.22 um, 52.92% | `place_grid_frozen` |
-| Static IR drop per rail | 2.5% | VSS 2.61% (open, see below) | sign-off `signoff_1` |
+| Static IR drop per rail | 2.5% | VDD 0.96%, VSS 2.41% | sign-off `signoff_2` (4fab2de) |
+| DRC and LVS | no error class beyond a stock block's | pass | sign-off `--only drc,lvs` on the GDS of 9889a6f |
 | SLVT share | at most 32% of cells | 6.9% (4,976 of 72,239 cells) | `make own-checks` on `make final` (4fab2de) |
 | Signal layers, power layers | M1 to M7, M8 and M9 | as specified | `check_floorplan.py`; sign-off routing |
 | Late kit update exposure | counted at first synthesis | 4.36% of instances | `synth_depth32` |
 
 ## Status
 
-The design is **not signed off**. The first whole run, `signoff_1`, failed
-four checks: structure and crossings (configuration entries), DRC (158 M4
-spacing markers from the SRAM's drawn obstruction) and the static drop on VSS
-(2.61% against 2.5%). The fixes are in (see `runs/signoff_1.rst`), and
-`signoff_2` runs them on a fresh layout. What is still open stands in
-[signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**: no single whole sign-off run has passed yet.
+The second whole run, `signoff_2`, passed every check but DRC, whose 174
+markers were the SRAM's own LEF shapes drawn into the GDS. With the SRAM drawn
+as a black box (commit 9889a6f), `signoff run --only drc,lvs` passed on the
+same layout, but the whole run on that GDS has not been made. The record
+check needs its first row in `runs/signoff.csv`. What is open stands in
+[signoff/pending](signoff/pending). See `runs/signoff_1.rst` and
+`runs/signoff_2.rst`.
 
 `rce` is the only level and is flat, so its own timing is flat timing: no
 hierarchy is stitched.
