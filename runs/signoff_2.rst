@@ -7,7 +7,9 @@ rail stacks), with the sign-off configuration of abde5f2 and the bench of
 2856429. An earlier start of the same run was stopped by the kernel's
 out-of-memory killer while a second sign-off run and CI shared the machine.
 
-Structure and crossings now pass with the reserved link bits listed and the
+The run ended SIGNOFF FAIL with 27 checks passed and DRC failed; record
+wrote its first 17 figures to ``runs/signoff.csv`` (setup +20.4 ps, hold
++14.8 ps, 54.3 mW on the workload). Structure and crossings now pass with the reserved link bits listed and the
 shift-mode reset entry gone. The static drop now passes on both rails. Slack,
 electrical, corners, parasitics, routing, LVS, power, gate-level simulation,
 equivalence, RTL comparison, coverage and mutants pass again.

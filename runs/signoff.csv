@@ -1,0 +1,18 @@
+name,figure,value
+rce,bench_grants_per_kcycle,1000
+rce,bench_headers_per_kcycle,999
+rce,bench_single_headers_per_kcycle,440
+rce,bench_single_loop_cycles_x10,91
+rce,cell_area_um2,10602.8
+rce,core_area_um2,35860.2
+rce,die_area_um2,37550.4
+rce,excepted_endpoints,4
+rce,exceptions,6
+rce,hold_slack_ns,0.01484
+rce,max_delays_ns,2.25
+rce,period_ns,1.25
+rce,power_mw,54.296
+rce,setup_slack_ns,0.020361
+rce,synth_cells,51754
+rce,timed_endpoints,53358
+rce,wire_length_um,838185

@@ -38,13 +38,13 @@ estimates; "sign-off" figures are the `signoff` command's.
 ## Status
 
 The design is **not signed off**: no single whole sign-off run has passed yet.
-The second whole run, `signoff_2`, passed every check but DRC, whose 174
-markers were the SRAM's own LEF shapes drawn into the GDS. With the SRAM drawn
-as a black box (commit 9889a6f), `signoff run --only drc,lvs` passed on the
-same layout, but the whole run on that GDS has not been made. The record
-check needs its first row in `runs/signoff.csv`. What is open stands in
-[signoff/pending](signoff/pending). See `runs/signoff_1.rst` and
-`runs/signoff_2.rst`.
+The second whole run, `signoff_2`, passed 27 checks and failed only DRC, whose
+174 markers were the SRAM's own LEF shapes drawn into the GDS. With the SRAM
+drawn as a black box (commit 9889a6f), `signoff run --only drc,lvs` passed on
+the same layout, but a whole run on that GDS has not been made. Nothing else
+is known to fail, so `signoff/pending` is empty and absent. The main figures
+of `signoff_2` are recorded in `runs/signoff.csv` (written by
+`signoff run --record`). See `runs/signoff_1.rst` and `runs/signoff_2.rst`.
 
 `rce` is the only level and is flat, so its own timing is flat timing: no
 hierarchy is stitched.
