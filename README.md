@@ -49,9 +49,9 @@ of `signoff_2` are recorded in `runs/signoff.csv` (written by
 `rce` is the only level and is flat, so its own timing is flat timing: no
 hierarchy is stitched.
 
-RTL freeze: the RTL is frozen at commit 94ec6bf, the last commit to change rtl/. After it, an RTL change needs
-a reason from a report, a review or a failing test, named in its commit
-message.
+RTL freeze: the RTL is frozen at commit 94ec6bf, the last commit to change
+rtl/. After it, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
 
 ## Using the repository
 
