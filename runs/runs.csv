@@ -12,3 +12,4 @@ route_limits,94ec6bf,final (sign-off),76967,12210,10754.6,237.330 x 158.220,61.3
 signoff_1,94ec6bf,sign-off (layout of 654eca0),,12210,10581,237.330 x 158.220,,50.4 (worst of all groups),0.0,,,15.5,,158 (M4.S.2),within 2.5,2.61,,,signoff_1.rst
 final_three_columns,94ec6bf,final (flow timing; layout of 4fab2de),72239,12210,,237.330 x 158.220,61,59.1,0.0,142.9,0.0,15.2,,not run,1.37 (flow),1.74 (flow),,6.9,signoff_1.rst
 signoff_2,94ec6bf,sign-off (layout of 4fab2de),72239,12210,,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,174 (M4.S.2; 0 with the SRAM as a black box),0.96,2.41,,6.9,signoff_2.rst
+signoff_3,94ec6bf,sign-off PASS (layout of 4fab2de; GDS of 9889a6f),72239,12210,10603,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,0,0.96,2.41,,6.9,signoff_3.rst

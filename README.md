@@ -24,27 +24,30 @@ estimates; "sign-off" figures are the `signoff` command's.
 | Header throughput, uniform mix | 990 per 1,000 cycles | 999 | bench `workload` (de2274f) |
 | Grant throughput, uniform mix | 990 per 1,000 cycles | 1,000 | bench `workload` (de2274f) |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | bench `resets`, `workload` |
-| core_clk and dp_clk, SS 0.63 V 100 C | 1.25 ns and 1.00 ns, 30 ps uncertainty, 5% OCV | setup +20.4 ps (worst path: dp_rst_n into its synchronizer) | sign-off `signoff_2` (4fab2de) |
-| Hold, SS and FF, both modes | 10 ps uncertainty | +14.8 ps at FF | sign-off `signoff_2` |
-| Scan shift | 100 MHz | met, 18 chains flush | sign-off `signoff_2`; `make own-checks` |
+| core_clk and dp_clk, SS 0.63 V 100 C | 1.25 ns and 1.00 ns, 30 ps uncertainty, 5% OCV | setup +20.4 ps (worst path: dp_rst_n into its synchronizer) | sign-off `signoff_3` (4fab2de) |
+| Hold, SS and FF, both modes | 10 ps uncertainty | +14.8 ps at FF | sign-off `signoff_3` |
+| Scan shift | 100 MHz | met, 18 chains flush | sign-off `signoff_3`; `make own-checks` |
 | Cells at synthesis | about 50,000 | 51,754 (ACTIVE_DEPTH 32) | `synth_depth32` (94ec6bf) |
 | Die | 1.5:1, 53% starting utilization | 237.33 x 158.22 um, 52.92% | `place_grid_frozen` |
-| Static IR drop per rail | 2.5% | VDD 0.96%, VSS 2.41% | sign-off `signoff_2` (4fab2de) |
-| DRC and LVS | no error class beyond a stock block's | pass | sign-off `--only drc,lvs` on the GDS of 9889a6f |
+| Static IR drop per rail | 2.5% | VDD 0.96%, VSS 2.41% | sign-off `signoff_3` (4fab2de) |
+| DRC and LVS | no error class beyond a stock block's | pass | sign-off `signoff_3` |
 | SLVT share | at most 32% of cells | 6.9% (4,976 of 72,239 cells) | `make own-checks` on `make final` (4fab2de) |
 | Signal layers, power layers | M1 to M7, M8 and M9 | as specified | `check_floorplan.py`; sign-off routing |
 | Late kit update exposure | counted at first synthesis | 4.36% of instances | `synth_depth32` |
 
 ## Status
 
-The design is **not signed off**: no single whole sign-off run has passed yet.
-The second whole run, `signoff_2`, passed 27 checks and failed only DRC, whose
-174 markers were the SRAM's own LEF shapes drawn into the GDS. With the SRAM
-drawn as a black box (commit 9889a6f), `signoff run --only drc,lvs` passed on
-the same layout, but a whole run on that GDS has not been made. Nothing else
-is known to fail, so `signoff/pending` is empty and absent. The main figures
-of `signoff_2` are recorded in `runs/signoff.csv` (written by
-`signoff run --record`). See `runs/signoff_1.rst` and `runs/signoff_2.rst`.
+**SIGNOFF PASS** at the specification's targets: the whole sign-off run
+`signoff_3` on the layout of commit 4fab2de with the GDS of 9889a6f passed all
+29 checks that apply (frozen, antenna, rebuilt, levels and faults are not
+applicable). The run before it, `signoff_2`, failed only DRC, on the SRAM's
+LEF shapes drawn into the GDS; see `runs/signoff_1.rst`, `runs/signoff_2.rst`
+and `runs/signoff_3.rst`. `signoff/pending` is empty and absent. The own
+checks pass on the same netlist (`make own-checks`: 4 passed). The static
+drop on VSS (2.41%) has little margin, and figures through the SRAM rest on
+its typical-only view.
+
+The late kit update and its ECO have not been started.
 
 `rce` is the only level and is flat, so its own timing is flat timing: no
 hierarchy is stitched.
