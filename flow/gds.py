@@ -35,7 +35,7 @@ def main():
     options.lefdef_config.lef_files = lef_files()
     options.lefdef_config.read_lef_with_def = False
     # Every LEF macro is drawn from its LEF, FOREIGN or not, so that the SRAM,
-    # which the kit ships without a layout, gets its pins
+    # which the kit ships without a layout, gets its outline and pin labels
     options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
