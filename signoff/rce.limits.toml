@@ -80,3 +80,9 @@ min = 990
 [[goal]]
 figure = "bench_grants_per_kcycle"
 min = 990
+
+# Outline at RTL freeze: 1.5:1, long side west to east, from 53% starting
+# utilization of the synthesized cells and the sixteen macros (237.33 x 158.22 um)
+[[goal]]
+figure = "die_area_um2"
+max = 37600
