@@ -21,6 +21,11 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 
+# Wire RC: the estimates and the extraction rules of the kit. The kit-update
+# ECO points both at its derived copies.
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # Synthesis. Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop)
 # and latches are barred, so that every flop can be swapped to a scan flop in
 # layout, and flops and clock gates are RVT only. The first two patterns are

@@ -32,7 +32,7 @@ proc slew_missing_nets {} {
 }
 
 create_ndr -name wide_wire -width {M4:M7 *2} -spacing {M4:M7 *2}
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rules $::env(EXTRACTION_RULES)
 set report [open $stage_dir/route.txt w]
 for {set round 0} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $rules -for_timing

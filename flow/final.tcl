@@ -59,7 +59,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN).v
 # stops on a layer without one.
 set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE)
 set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 
 # Slew and load limits, with scan_en switching as sign-off takes it
 with_scan_enable_free {

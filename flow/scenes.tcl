@@ -39,7 +39,7 @@ proc read_mode_constraints {} {
 }
 # The port budgets count from the register nearest the mean arrival, which is
 # found as the constraints are read, so the wires are estimated first
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_SCRIPT)
 estimate_parasitics -placement
 read_mode_constraints
 set scenes {func_ss func_ff shift_ss shift_ff}

@@ -25,7 +25,7 @@ tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 if {[regexp {WARNING STA-|ERROR} $sdc_messages]} {
     error "the constraints name objects that the design lacks"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

@@ -25,7 +25,7 @@ if {$view eq "abstract"} {
 
     # Parasitics. The kit has one set of extraction rules, so the one file
     # serves every corner.
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     write_spef $spef
 } else {
     read_spef $spef
