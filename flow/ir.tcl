@@ -1,31 +1,46 @@
-# Static drop of the grid on the placed floorplan, at the typical corner,
-# fed at the bumps: points along the M9 straps under each bump pad
+# Static drop of the grid at the typical corner, fed at the bumps: points
+# along the M9 straps under each bump pad. On a placed database the wires are
+# estimated, on a routed one extracted with the flow's rules, which the
+# kit-update ECO raises.
 
 source [file join [file dirname [info script]] setup.tcl]
 
 # The platform leaves M8 and M9 without resistance
 set_layer_rc -layer M8 -resistance $::env(TOP_LAYER_RES)
 set_layer_rc -layer M9 -resistance $::env(TOP_LAYER_RES)
-estimate_parasitics -placement
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+} else {
+    estimate_parasitics -placement
+}
 set_power_activity -input -activity $::env(INPUT_ACTIVITY)
 report_power > $stage_dir/power.txt
 
-# Bumps of each supply on a square grid centred on the die, the other supply's
-# grid shifted by half a pitch both ways
+# Bump sites on a square lattice of half the bump pitch, centred on the die
+# with an even number of columns and rows, so that the plan looks the same to
+# both nets after a half turn. VDD takes the sites in even columns and rows,
+# VSS those in odd ones, so each net's bumps are a pitch apart and the two
+# arrays are offset by half a pitch both ways. A pad may overhang the die
+# edge, and only the straps under it on the die are fed.
 set die [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set pitch $::env(BUMP_PITCH)
 set pad $::env(BUMP_PAD)
-proc bump_centres {length pitch shift} {
-    set count [expr {int(floor($length / $pitch)) + 1}]
-    set first [expr {($length - ($count - 1) * $pitch) / 2 + $shift}]
+proc bump_centres {length pitch parity} {
+    set count [expr {2 * round($length / $pitch)}]
+    set step [expr {$pitch / 2.0}]
+    set first [expr {($length - ($count - 1) * $step) / 2}]
     set centres {}
-    for {set i -1} {$i <= $count} {incr i} {
-        set at [expr {$first + $i * $pitch}]
-        if {$at > 0 && $at < $length} {
-            lappend centres $at
-        }
+    for {set i $parity} {$i < $count} {incr i 2} {
+        lappend centres [expr {$first + $i * $step}]
     }
     return $centres
 }
@@ -34,7 +49,8 @@ set volts(VDD) $::env(SUPPLY_VOLTS)
 set volts(VSS) 0.0
 set summary [open $stage_dir/ir.txt w]
 set sources [open $stage_dir/sources.toml w]
-foreach net {VDD VSS} shift {0 0.5} {
+set bumps [open $stage_dir/bumps.txt w]
+foreach net {VDD VSS} parity {0 1} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -44,8 +60,11 @@ foreach net {VDD VSS} shift {0 0.5} {
         }
     }
     set points {}
-    foreach x [bump_centres $die_w $pitch [expr {$shift * $pitch}]] {
-        foreach y [bump_centres $die_h $pitch [expr {$shift * $pitch}]] {
+    set sites 0
+    foreach x [bump_centres $die_w $pitch $parity] {
+        foreach y [bump_centres $die_h $pitch $parity] {
+            puts $bumps [format "%s %.2f %.2f" $net $x $y]
+            incr sites
             foreach strap [lsort -unique $straps] {
                 lassign $strap x1 x2
                 set middle [expr {($x1 + $x2) / 2}]
@@ -72,7 +91,7 @@ foreach net {VDD VSS} shift {0 0.5} {
         error "no worst drop in the report for $net"
     }
     set drop_pct($net) [expr {100 * $drop / $::env(SUPPLY_VOLTS)}]
-    puts $summary [format "%s feed_points %d drop_mv %.2f drop_pct %.3f" $net [llength $points] [expr {$drop * 1000}] $drop_pct($net)]
+    puts $summary [format "%s bumps %d feed_points %d drop_mv %.2f drop_pct %.3f" $net $sites [llength $points] [expr {$drop * 1000}] $drop_pct($net)]
 
     # Worst pin
     set in [open $stage_dir/$net.voltage.csv]
@@ -91,6 +110,7 @@ foreach net {VDD VSS} shift {0 0.5} {
     }
     puts $summary [format "%s worst_pin_mv %.2f at %.1f %.1f %s" $net [expr {1000 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
 }
+close $bumps
 close $sources
 close $summary
 

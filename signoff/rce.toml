@@ -65,10 +65,11 @@ names = [
 ]
 reason = "reserved bits of the header descriptor, which the engine ignores by the interface specification"
 
-# Power, fed at the bumps: 16 um pads, each net's bumps 50 um apart, the other
-# net's grid shifted by half a pitch. The points below are written by the flow's
-# ir stage (flow/ir.tcl, make ir, build/flow/ir/sources.toml) and copied here.
+# Power, fed at the bumps: 16 um pads on a lattice of 25 um centred on the die,
+# each net's bumps 50 um apart and the two nets' arrays offset by half a pitch,
+# 15 bumps each. The points below are written by the flow's ir stage
+# (flow/ir.tcl, make ir, build/flow/ir/sources.toml) and copied here.
 [power]
 mode = "func"
-sources.VDD = [["M9", 11.160, 2.110], ["M9", 11.160, 6.110], ["M9", 11.160, 10.110], ["M9", 15.160, 2.110], ["M9", 15.160, 6.110], ["M9", 15.160, 10.110], ["M9", 19.160, 2.110], ["M9", 19.160, 6.110], ["M9", 19.160, 10.110], ["M9", 23.160, 2.110], ["M9", 23.160, 6.110], ["M9", 23.160, 10.110], ["M9", 11.160, 48.110], ["M9", 11.160, 52.110], ["M9", 11.160, 56.110], ["M9", 11.160, 60.110], ["M9", 15.160, 48.110], ["M9", 15.160, 52.110], ["M9", 15.160, 56.110], ["M9", 15.160, 60.110], ["M9", 19.160, 48.110], ["M9", 19.160, 52.110], ["M9", 19.160, 56.110], ["M9", 19.160, 60.110], ["M9", 23.160, 48.110], ["M9", 23.160, 52.110], ["M9", 23.160, 56.110], ["M9", 23.160, 60.110], ["M9", 11.160, 98.110], ["M9", 11.160, 102.110], ["M9", 11.160, 106.110], ["M9", 11.160, 110.110], ["M9", 15.160, 98.110], ["M9", 15.160, 102.110], ["M9", 15.160, 106.110], ["M9", 15.160, 110.110], ["M9", 19.160, 98.110], ["M9", 19.160, 102.110], ["M9", 19.160, 106.110], ["M9", 19.160, 110.110], ["M9", 23.160, 98.110], ["M9", 23.160, 102.110], ["M9", 23.160, 106.110], ["M9", 23.160, 110.110], ["M9", 11.160, 148.110], ["M9", 11.160, 152.110], ["M9", 11.160, 156.110], ["M9", 15.160, 148.110], ["M9", 15.160, 152.110], ["M9", 15.160, 156.110], ["M9", 19.160, 148.110], ["M9", 19.160, 152.110], ["M9", 19.160, 156.110], ["M9", 23.160, 148.110], ["M9", 23.160, 152.110], ["M9", 23.160, 156.110], ["M9", 63.160, 2.110], ["M9", 63.160, 6.110], ["M9", 63.160, 10.110], ["M9", 67.160, 2.110], ["M9", 67.160, 6.110], ["M9", 67.160, 10.110], ["M9", 71.160, 2.110], ["M9", 71.160, 6.110], ["M9", 71.160, 10.110], ["M9", 75.160, 2.110], ["M9", 75.160, 6.110], ["M9", 75.160, 10.110], ["M9", 63.160, 48.110], ["M9", 63.160, 52.110], ["M9", 63.160, 56.110], ["M9", 63.160, 60.110], ["M9", 67.160, 48.110], ["M9", 67.160, 52.110], ["M9", 67.160, 56.110], ["M9", 67.160, 60.110], ["M9", 71.160, 48.110], ["M9", 71.160, 52.110], ["M9", 71.160, 56.110], ["M9", 71.160, 60.110], ["M9", 75.160, 48.110], ["M9", 75.160, 52.110], ["M9", 75.160, 56.110], ["M9", 75.160, 60.110], ["M9", 63.160, 98.110], ["M9", 63.160, 102.110], ["M9", 63.160, 106.110], ["M9", 63.160, 110.110], ["M9", 67.160, 98.110], ["M9", 67.160, 102.110], ["M9", 67.160, 106.110], ["M9", 67.160, 110.110], ["M9", 71.160, 98.110], ["M9", 71.160, 102.110], ["M9", 71.160, 106.110], ["M9", 71.160, 110.110], ["M9", 75.160, 98.110], ["M9", 75.160, 102.110], ["M9", 75.160, 106.110], ["M9", 75.160, 110.110], ["M9", 63.160, 148.110], ["M9", 63.160, 152.110], ["M9", 63.160, 156.110], ["M9", 67.160, 148.110], ["M9", 67.160, 152.110], ["M9", 67.160, 156.110], ["M9", 71.160, 148.110], ["M9", 71.160, 152.110], ["M9", 71.160, 156.110], ["M9", 75.160, 148.110], ["M9", 75.160, 152.110], ["M9", 75.160, 156.110], ["M9", 111.160, 2.110], ["M9", 111.160, 6.110], ["M9", 111.160, 10.110], ["M9", 115.160, 2.110], ["M9", 115.160, 6.110], ["M9", 115.160, 10.110], ["M9", 119.160, 2.110], ["M9", 119.160, 6.110], ["M9", 119.160, 10.110], ["M9", 123.160, 2.110], ["M9", 123.160, 6.110], ["M9", 123.160, 10.110], ["M9", 111.160, 48.110], ["M9", 111.160, 52.110], ["M9", 111.160, 56.110], ["M9", 111.160, 60.110], ["M9", 115.160, 48.110], ["M9", 115.160, 52.110], ["M9", 115.160, 56.110], ["M9", 115.160, 60.110], ["M9", 119.160, 48.110], ["M9", 119.160, 52.110], ["M9", 119.160, 56.110], ["M9", 119.160, 60.110], ["M9", 123.160, 48.110], ["M9", 123.160, 52.110], ["M9", 123.160, 56.110], ["M9", 123.160, 60.110], ["M9", 111.160, 98.110], ["M9", 111.160, 102.110], ["M9", 111.160, 106.110], ["M9", 111.160, 110.110], ["M9", 115.160, 98.110], ["M9", 115.160, 102.110], ["M9", 115.160, 106.110], ["M9", 115.160, 110.110], ["M9", 119.160, 98.110], ["M9", 119.160, 102.110], ["M9", 119.160, 106.110], ["M9", 119.160, 110.110], ["M9", 123.160, 98.110], ["M9", 123.160, 102.110], ["M9", 123.160, 106.110], ["M9", 123.160, 110.110], ["M9", 111.160, 148.110], ["M9", 111.160, 152.110], ["M9", 111.160, 156.110], ["M9", 115.160, 148.110], ["M9", 115.160, 152.110], ["M9", 115.160, 156.110], ["M9", 119.160, 148.110], ["M9", 119.160, 152.110], ["M9", 119.160, 156.110], ["M9", 123.160, 148.110], ["M9", 123.160, 152.110], ["M9", 123.160, 156.110], ["M9", 163.160, 2.110], ["M9", 163.160, 6.110], ["M9", 163.160, 10.110], ["M9", 167.160, 2.110], ["M9", 167.160, 6.110], ["M9", 167.160, 10.110], ["M9", 171.160, 2.110], ["M9", 171.160, 6.110], ["M9", 171.160, 10.110], ["M9", 175.160, 2.110], ["M9", 175.160, 6.110], ["M9", 175.160, 10.110], ["M9", 163.160, 48.110], ["M9", 163.160, 52.110], ["M9", 163.160, 56.110], ["M9", 163.160, 60.110], ["M9", 167.160, 48.110], ["M9", 167.160, 52.110], ["M9", 167.160, 56.110], ["M9", 167.160, 60.110], ["M9", 171.160, 48.110], ["M9", 171.160, 52.110], ["M9", 171.160, 56.110], ["M9", 171.160, 60.110], ["M9", 175.160, 48.110], ["M9", 175.160, 52.110], ["M9", 175.160, 56.110], ["M9", 175.160, 60.110], ["M9", 163.160, 98.110], ["M9", 163.160, 102.110], ["M9", 163.160, 106.110], ["M9", 163.160, 110.110], ["M9", 167.160, 98.110], ["M9", 167.160, 102.110], ["M9", 167.160, 106.110], ["M9", 167.160, 110.110], ["M9", 171.160, 98.110], ["M9", 171.160, 102.110], ["M9", 171.160, 106.110], ["M9", 171.160, 110.110], ["M9", 175.160, 98.110], ["M9", 175.160, 102.110], ["M9", 175.160, 106.110], ["M9", 175.160, 110.110], ["M9", 163.160, 148.110], ["M9", 163.160, 152.110], ["M9", 163.160, 156.110], ["M9", 167.160, 148.110], ["M9", 167.160, 152.110], ["M9", 167.160, 156.110], ["M9", 171.160, 148.110], ["M9", 171.160, 152.110], ["M9", 171.160, 156.110], ["M9", 175.160, 148.110], ["M9", 175.160, 152.110], ["M9", 175.160, 156.110], ["M9", 211.160, 2.110], ["M9", 211.160, 6.110], ["M9", 211.160, 10.110], ["M9", 215.160, 2.110], ["M9", 215.160, 6.110], ["M9", 215.160, 10.110], ["M9", 219.160, 2.110], ["M9", 219.160, 6.110], ["M9", 219.160, 10.110], ["M9", 223.160, 2.110], ["M9", 223.160, 6.110], ["M9", 223.160, 10.110], ["M9", 211.160, 48.110], ["M9", 211.160, 52.110], ["M9", 211.160, 56.110], ["M9", 211.160, 60.110], ["M9", 215.160, 48.110], ["M9", 215.160, 52.110], ["M9", 215.160, 56.110], ["M9", 215.160, 60.110], ["M9", 219.160, 48.110], ["M9", 219.160, 52.110], ["M9", 219.160, 56.110], ["M9", 219.160, 60.110], ["M9", 223.160, 48.110], ["M9", 223.160, 52.110], ["M9", 223.160, 56.110], ["M9", 223.160, 60.110], ["M9", 211.160, 98.110], ["M9", 211.160, 102.110], ["M9", 211.160, 106.110], ["M9", 211.160, 110.110], ["M9", 215.160, 98.110], ["M9", 215.160, 102.110], ["M9", 215.160, 106.110], ["M9", 215.160, 110.110], ["M9", 219.160, 98.110], ["M9", 219.160, 102.110], ["M9", 219.160, 106.110], ["M9", 219.160, 110.110], ["M9", 223.160, 98.110], ["M9", 223.160, 102.110], ["M9", 223.160, 106.110], ["M9", 223.160, 110.110], ["M9", 211.160, 148.110], ["M9", 211.160, 152.110], ["M9", 211.160, 156.110], ["M9", 215.160, 148.110], ["M9", 215.160, 152.110], ["M9", 215.160, 156.110], ["M9", 219.160, 148.110], ["M9", 219.160, 152.110], ["M9", 219.160, 156.110], ["M9", 223.160, 148.110], ["M9", 223.160, 152.110], ["M9", 223.160, 156.110]]
-sources.VSS = [["M9", 37.160, 23.110], ["M9", 37.160, 27.110], ["M9", 37.160, 31.110], ["M9", 37.160, 35.110], ["M9", 41.160, 23.110], ["M9", 41.160, 27.110], ["M9", 41.160, 31.110], ["M9", 41.160, 35.110], ["M9", 45.160, 23.110], ["M9", 45.160, 27.110], ["M9", 45.160, 31.110], ["M9", 45.160, 35.110], ["M9", 49.160, 23.110], ["M9", 49.160, 27.110], ["M9", 49.160, 31.110], ["M9", 49.160, 35.110], ["M9", 37.160, 73.110], ["M9", 37.160, 77.110], ["M9", 37.160, 81.110], ["M9", 37.160, 85.110], ["M9", 41.160, 73.110], ["M9", 41.160, 77.110], ["M9", 41.160, 81.110], ["M9", 41.160, 85.110], ["M9", 45.160, 73.110], ["M9", 45.160, 77.110], ["M9", 45.160, 81.110], ["M9", 45.160, 85.110], ["M9", 49.160, 73.110], ["M9", 49.160, 77.110], ["M9", 49.160, 81.110], ["M9", 49.160, 85.110], ["M9", 37.160, 123.110], ["M9", 37.160, 127.110], ["M9", 37.160, 131.110], ["M9", 37.160, 135.110], ["M9", 41.160, 123.110], ["M9", 41.160, 127.110], ["M9", 41.160, 131.110], ["M9", 41.160, 135.110], ["M9", 45.160, 123.110], ["M9", 45.160, 127.110], ["M9", 45.160, 131.110], ["M9", 45.160, 135.110], ["M9", 49.160, 123.110], ["M9", 49.160, 127.110], ["M9", 49.160, 131.110], ["M9", 49.160, 135.110], ["M9", 101.160, 23.110], ["M9", 101.160, 27.110], ["M9", 101.160, 31.110], ["M9", 101.160, 35.110], ["M9", 89.160, 23.110], ["M9", 89.160, 27.110], ["M9", 89.160, 31.110], ["M9", 89.160, 35.110], ["M9", 93.160, 23.110], ["M9", 93.160, 27.110], ["M9", 93.160, 31.110], ["M9", 93.160, 35.110], ["M9", 97.160, 23.110], ["M9", 97.160, 27.110], ["M9", 97.160, 31.110], ["M9", 97.160, 35.110], ["M9", 101.160, 73.110], ["M9", 101.160, 77.110], ["M9", 101.160, 81.110], ["M9", 101.160, 85.110], ["M9", 89.160, 73.110], ["M9", 89.160, 77.110], ["M9", 89.160, 81.110], ["M9", 89.160, 85.110], ["M9", 93.160, 73.110], ["M9", 93.160, 77.110], ["M9", 93.160, 81.110], ["M9", 93.160, 85.110], ["M9", 97.160, 73.110], ["M9", 97.160, 77.110], ["M9", 97.160, 81.110], ["M9", 97.160, 85.110], ["M9", 101.160, 123.110], ["M9", 101.160, 127.110], ["M9", 101.160, 131.110], ["M9", 101.160, 135.110], ["M9", 89.160, 123.110], ["M9", 89.160, 127.110], ["M9", 89.160, 131.110], ["M9", 89.160, 135.110], ["M9", 93.160, 123.110], ["M9", 93.160, 127.110], ["M9", 93.160, 131.110], ["M9", 93.160, 135.110], ["M9", 97.160, 123.110], ["M9", 97.160, 127.110], ["M9", 97.160, 131.110], ["M9", 97.160, 135.110], ["M9", 137.160, 23.110], ["M9", 137.160, 27.110], ["M9", 137.160, 31.110], ["M9", 137.160, 35.110], ["M9", 141.160, 23.110], ["M9", 141.160, 27.110], ["M9", 141.160, 31.110], ["M9", 141.160, 35.110], ["M9", 145.160, 23.110], ["M9", 145.160, 27.110], ["M9", 145.160, 31.110], ["M9", 145.160, 35.110], ["M9", 149.160, 23.110], ["M9", 149.160, 27.110], ["M9", 149.160, 31.110], ["M9", 149.160, 35.110], ["M9", 137.160, 73.110], ["M9", 137.160, 77.110], ["M9", 137.160, 81.110], ["M9", 137.160, 85.110], ["M9", 141.160, 73.110], ["M9", 141.160, 77.110], ["M9", 141.160, 81.110], ["M9", 141.160, 85.110], ["M9", 145.160, 73.110], ["M9", 145.160, 77.110], ["M9", 145.160, 81.110], ["M9", 145.160, 85.110], ["M9", 149.160, 73.110], ["M9", 149.160, 77.110], ["M9", 149.160, 81.110], ["M9", 149.160, 85.110], ["M9", 137.160, 123.110], ["M9", 137.160, 127.110], ["M9", 137.160, 131.110], ["M9", 137.160, 135.110], ["M9", 141.160, 123.110], ["M9", 141.160, 127.110], ["M9", 141.160, 131.110], ["M9", 141.160, 135.110], ["M9", 145.160, 123.110], ["M9", 145.160, 127.110], ["M9", 145.160, 131.110], ["M9", 145.160, 135.110], ["M9", 149.160, 123.110], ["M9", 149.160, 127.110], ["M9", 149.160, 131.110], ["M9", 149.160, 135.110], ["M9", 189.160, 23.110], ["M9", 189.160, 27.110], ["M9", 189.160, 31.110], ["M9", 189.160, 35.110], ["M9", 193.160, 23.110], ["M9", 193.160, 27.110], ["M9", 193.160, 31.110], ["M9", 193.160, 35.110], ["M9", 197.160, 23.110], ["M9", 197.160, 27.110], ["M9", 197.160, 31.110], ["M9", 197.160, 35.110], ["M9", 201.160, 23.110], ["M9", 201.160, 27.110], ["M9", 201.160, 31.110], ["M9", 201.160, 35.110], ["M9", 189.160, 73.110], ["M9", 189.160, 77.110], ["M9", 189.160, 81.110], ["M9", 189.160, 85.110], ["M9", 193.160, 73.110], ["M9", 193.160, 77.110], ["M9", 193.160, 81.110], ["M9", 193.160, 85.110], ["M9", 197.160, 73.110], ["M9", 197.160, 77.110], ["M9", 197.160, 81.110], ["M9", 197.160, 85.110], ["M9", 201.160, 73.110], ["M9", 201.160, 77.110], ["M9", 201.160, 81.110], ["M9", 201.160, 85.110], ["M9", 189.160, 123.110], ["M9", 189.160, 127.110], ["M9", 189.160, 131.110], ["M9", 189.160, 135.110], ["M9", 193.160, 123.110], ["M9", 193.160, 127.110], ["M9", 193.160, 131.110], ["M9", 193.160, 135.110], ["M9", 197.160, 123.110], ["M9", 197.160, 127.110], ["M9", 197.160, 131.110], ["M9", 197.160, 135.110], ["M9", 201.160, 123.110], ["M9", 201.160, 127.110], ["M9", 201.160, 131.110], ["M9", 201.160, 135.110]]
+sources.VDD = [["M9", 11.160, 10.610], ["M9", 11.160, 14.610], ["M9", 11.160, 18.610], ["M9", 11.160, 22.610], ["M9", 3.160, 10.610], ["M9", 3.160, 14.610], ["M9", 3.160, 18.610], ["M9", 3.160, 22.610], ["M9", 7.160, 10.610], ["M9", 7.160, 14.610], ["M9", 7.160, 18.610], ["M9", 7.160, 22.610], ["M9", 11.160, 60.610], ["M9", 11.160, 64.610], ["M9", 11.160, 68.610], ["M9", 11.160, 72.610], ["M9", 3.160, 60.610], ["M9", 3.160, 64.610], ["M9", 3.160, 68.610], ["M9", 3.160, 72.610], ["M9", 7.160, 60.610], ["M9", 7.160, 64.610], ["M9", 7.160, 68.610], ["M9", 7.160, 72.610], ["M9", 11.160, 110.610], ["M9", 11.160, 114.610], ["M9", 11.160, 118.610], ["M9", 11.160, 122.610], ["M9", 3.160, 110.610], ["M9", 3.160, 114.610], ["M9", 3.160, 118.610], ["M9", 3.160, 122.610], ["M9", 7.160, 110.610], ["M9", 7.160, 114.610], ["M9", 7.160, 118.610], ["M9", 7.160, 122.610], ["M9", 51.160, 10.610], ["M9", 51.160, 14.610], ["M9", 51.160, 18.610], ["M9", 51.160, 22.610], ["M9", 55.160, 10.610], ["M9", 55.160, 14.610], ["M9", 55.160, 18.610], ["M9", 55.160, 22.610], ["M9", 59.160, 10.610], ["M9", 59.160, 14.610], ["M9", 59.160, 18.610], ["M9", 59.160, 22.610], ["M9", 63.160, 10.610], ["M9", 63.160, 14.610], ["M9", 63.160, 18.610], ["M9", 63.160, 22.610], ["M9", 51.160, 60.610], ["M9", 51.160, 64.610], ["M9", 51.160, 68.610], ["M9", 51.160, 72.610], ["M9", 55.160, 60.610], ["M9", 55.160, 64.610], ["M9", 55.160, 68.610], ["M9", 55.160, 72.610], ["M9", 59.160, 60.610], ["M9", 59.160, 64.610], ["M9", 59.160, 68.610], ["M9", 59.160, 72.610], ["M9", 63.160, 60.610], ["M9", 63.160, 64.610], ["M9", 63.160, 68.610], ["M9", 63.160, 72.610], ["M9", 51.160, 110.610], ["M9", 51.160, 114.610], ["M9", 51.160, 118.610], ["M9", 51.160, 122.610], ["M9", 55.160, 110.610], ["M9", 55.160, 114.610], ["M9", 55.160, 118.610], ["M9", 55.160, 122.610], ["M9", 59.160, 110.610], ["M9", 59.160, 114.610], ["M9", 59.160, 118.610], ["M9", 59.160, 122.610], ["M9", 63.160, 110.610], ["M9", 63.160, 114.610], ["M9", 63.160, 118.610], ["M9", 63.160, 122.610], ["M9", 103.160, 10.610], ["M9", 103.160, 14.610], ["M9", 103.160, 18.610], ["M9", 103.160, 22.610], ["M9", 107.160, 10.610], ["M9", 107.160, 14.610], ["M9", 107.160, 18.610], ["M9", 107.160, 22.610], ["M9", 111.160, 10.610], ["M9", 111.160, 14.610], ["M9", 111.160, 18.610], ["M9", 111.160, 22.610], ["M9", 99.160, 10.610], ["M9", 99.160, 14.610], ["M9", 99.160, 18.610], ["M9", 99.160, 22.610], ["M9", 103.160, 60.610], ["M9", 103.160, 64.610], ["M9", 103.160, 68.610], ["M9", 103.160, 72.610], ["M9", 107.160, 60.610], ["M9", 107.160, 64.610], ["M9", 107.160, 68.610], ["M9", 107.160, 72.610], ["M9", 111.160, 60.610], ["M9", 111.160, 64.610], ["M9", 111.160, 68.610], ["M9", 111.160, 72.610], ["M9", 99.160, 60.610], ["M9", 99.160, 64.610], ["M9", 99.160, 68.610], ["M9", 99.160, 72.610], ["M9", 103.160, 110.610], ["M9", 103.160, 114.610], ["M9", 103.160, 118.610], ["M9", 103.160, 122.610], ["M9", 107.160, 110.610], ["M9", 107.160, 114.610], ["M9", 107.160, 118.610], ["M9", 107.160, 122.610], ["M9", 111.160, 110.610], ["M9", 111.160, 114.610], ["M9", 111.160, 118.610], ["M9", 111.160, 122.610], ["M9", 99.160, 110.610], ["M9", 99.160, 114.610], ["M9", 99.160, 118.610], ["M9", 99.160, 122.610], ["M9", 151.160, 10.610], ["M9", 151.160, 14.610], ["M9", 151.160, 18.610], ["M9", 151.160, 22.610], ["M9", 155.160, 10.610], ["M9", 155.160, 14.610], ["M9", 155.160, 18.610], ["M9", 155.160, 22.610], ["M9", 159.160, 10.610], ["M9", 159.160, 14.610], ["M9", 159.160, 18.610], ["M9", 159.160, 22.610], ["M9", 163.160, 10.610], ["M9", 163.160, 14.610], ["M9", 163.160, 18.610], ["M9", 163.160, 22.610], ["M9", 151.160, 60.610], ["M9", 151.160, 64.610], ["M9", 151.160, 68.610], ["M9", 151.160, 72.610], ["M9", 155.160, 60.610], ["M9", 155.160, 64.610], ["M9", 155.160, 68.610], ["M9", 155.160, 72.610], ["M9", 159.160, 60.610], ["M9", 159.160, 64.610], ["M9", 159.160, 68.610], ["M9", 159.160, 72.610], ["M9", 163.160, 60.610], ["M9", 163.160, 64.610], ["M9", 163.160, 68.610], ["M9", 163.160, 72.610], ["M9", 151.160, 110.610], ["M9", 151.160, 114.610], ["M9", 151.160, 118.610], ["M9", 151.160, 122.610], ["M9", 155.160, 110.610], ["M9", 155.160, 114.610], ["M9", 155.160, 118.610], ["M9", 155.160, 122.610], ["M9", 159.160, 110.610], ["M9", 159.160, 114.610], ["M9", 159.160, 118.610], ["M9", 159.160, 122.610], ["M9", 163.160, 110.610], ["M9", 163.160, 114.610], ["M9", 163.160, 118.610], ["M9", 163.160, 122.610], ["M9", 199.160, 10.610], ["M9", 199.160, 14.610], ["M9", 199.160, 18.610], ["M9", 199.160, 22.610], ["M9", 203.160, 10.610], ["M9", 203.160, 14.610], ["M9", 203.160, 18.610], ["M9", 203.160, 22.610], ["M9", 207.160, 10.610], ["M9", 207.160, 14.610], ["M9", 207.160, 18.610], ["M9", 207.160, 22.610], ["M9", 211.160, 10.610], ["M9", 211.160, 14.610], ["M9", 211.160, 18.610], ["M9", 211.160, 22.610], ["M9", 199.160, 60.610], ["M9", 199.160, 64.610], ["M9", 199.160, 68.610], ["M9", 199.160, 72.610], ["M9", 203.160, 60.610], ["M9", 203.160, 64.610], ["M9", 203.160, 68.610], ["M9", 203.160, 72.610], ["M9", 207.160, 60.610], ["M9", 207.160, 64.610], ["M9", 207.160, 68.610], ["M9", 207.160, 72.610], ["M9", 211.160, 60.610], ["M9", 211.160, 64.610], ["M9", 211.160, 68.610], ["M9", 211.160, 72.610], ["M9", 199.160, 110.610], ["M9", 199.160, 114.610], ["M9", 199.160, 118.610], ["M9", 199.160, 122.610], ["M9", 203.160, 110.610], ["M9", 203.160, 114.610], ["M9", 203.160, 118.610], ["M9", 203.160, 122.610], ["M9", 207.160, 110.610], ["M9", 207.160, 114.610], ["M9", 207.160, 118.610], ["M9", 207.160, 122.610], ["M9", 211.160, 110.610], ["M9", 211.160, 114.610], ["M9", 211.160, 118.610], ["M9", 211.160, 122.610]]
+sources.VSS = [["M9", 25.160, 35.610], ["M9", 25.160, 39.610], ["M9", 25.160, 43.610], ["M9", 25.160, 47.610], ["M9", 29.160, 35.610], ["M9", 29.160, 39.610], ["M9", 29.160, 43.610], ["M9", 29.160, 47.610], ["M9", 33.160, 35.610], ["M9", 33.160, 39.610], ["M9", 33.160, 43.610], ["M9", 33.160, 47.610], ["M9", 37.160, 35.610], ["M9", 37.160, 39.610], ["M9", 37.160, 43.610], ["M9", 37.160, 47.610], ["M9", 25.160, 85.610], ["M9", 25.160, 89.610], ["M9", 25.160, 93.610], ["M9", 25.160, 97.610], ["M9", 29.160, 85.610], ["M9", 29.160, 89.610], ["M9", 29.160, 93.610], ["M9", 29.160, 97.610], ["M9", 33.160, 85.610], ["M9", 33.160, 89.610], ["M9", 33.160, 93.610], ["M9", 33.160, 97.610], ["M9", 37.160, 85.610], ["M9", 37.160, 89.610], ["M9", 37.160, 93.610], ["M9", 37.160, 97.610], ["M9", 25.160, 135.610], ["M9", 25.160, 139.610], ["M9", 25.160, 143.610], ["M9", 25.160, 147.610], ["M9", 29.160, 135.610], ["M9", 29.160, 139.610], ["M9", 29.160, 143.610], ["M9", 29.160, 147.610], ["M9", 33.160, 135.610], ["M9", 33.160, 139.610], ["M9", 33.160, 143.610], ["M9", 33.160, 147.610], ["M9", 37.160, 135.610], ["M9", 37.160, 139.610], ["M9", 37.160, 143.610], ["M9", 37.160, 147.610], ["M9", 77.160, 35.610], ["M9", 77.160, 39.610], ["M9", 77.160, 43.610], ["M9", 77.160, 47.610], ["M9", 81.160, 35.610], ["M9", 81.160, 39.610], ["M9", 81.160, 43.610], ["M9", 81.160, 47.610], ["M9", 85.160, 35.610], ["M9", 85.160, 39.610], ["M9", 85.160, 43.610], ["M9", 85.160, 47.610], ["M9", 89.160, 35.610], ["M9", 89.160, 39.610], ["M9", 89.160, 43.610], ["M9", 89.160, 47.610], ["M9", 77.160, 85.610], ["M9", 77.160, 89.610], ["M9", 77.160, 93.610], ["M9", 77.160, 97.610], ["M9", 81.160, 85.610], ["M9", 81.160, 89.610], ["M9", 81.160, 93.610], ["M9", 81.160, 97.610], ["M9", 85.160, 85.610], ["M9", 85.160, 89.610], ["M9", 85.160, 93.610], ["M9", 85.160, 97.610], ["M9", 89.160, 85.610], ["M9", 89.160, 89.610], ["M9", 89.160, 93.610], ["M9", 89.160, 97.610], ["M9", 77.160, 135.610], ["M9", 77.160, 139.610], ["M9", 77.160, 143.610], ["M9", 77.160, 147.610], ["M9", 81.160, 135.610], ["M9", 81.160, 139.610], ["M9", 81.160, 143.610], ["M9", 81.160, 147.610], ["M9", 85.160, 135.610], ["M9", 85.160, 139.610], ["M9", 85.160, 143.610], ["M9", 85.160, 147.610], ["M9", 89.160, 135.610], ["M9", 89.160, 139.610], ["M9", 89.160, 143.610], ["M9", 89.160, 147.610], ["M9", 125.160, 35.610], ["M9", 125.160, 39.610], ["M9", 125.160, 43.610], ["M9", 125.160, 47.610], ["M9", 129.160, 35.610], ["M9", 129.160, 39.610], ["M9", 129.160, 43.610], ["M9", 129.160, 47.610], ["M9", 133.160, 35.610], ["M9", 133.160, 39.610], ["M9", 133.160, 43.610], ["M9", 133.160, 47.610], ["M9", 137.160, 35.610], ["M9", 137.160, 39.610], ["M9", 137.160, 43.610], ["M9", 137.160, 47.610], ["M9", 125.160, 85.610], ["M9", 125.160, 89.610], ["M9", 125.160, 93.610], ["M9", 125.160, 97.610], ["M9", 129.160, 85.610], ["M9", 129.160, 89.610], ["M9", 129.160, 93.610], ["M9", 129.160, 97.610], ["M9", 133.160, 85.610], ["M9", 133.160, 89.610], ["M9", 133.160, 93.610], ["M9", 133.160, 97.610], ["M9", 137.160, 85.610], ["M9", 137.160, 89.610], ["M9", 137.160, 93.610], ["M9", 137.160, 97.610], ["M9", 125.160, 135.610], ["M9", 125.160, 139.610], ["M9", 125.160, 143.610], ["M9", 125.160, 147.610], ["M9", 129.160, 135.610], ["M9", 129.160, 139.610], ["M9", 129.160, 143.610], ["M9", 129.160, 147.610], ["M9", 133.160, 135.610], ["M9", 133.160, 139.610], ["M9", 133.160, 143.610], ["M9", 133.160, 147.610], ["M9", 137.160, 135.610], ["M9", 137.160, 139.610], ["M9", 137.160, 143.610], ["M9", 137.160, 147.610], ["M9", 177.160, 35.610], ["M9", 177.160, 39.610], ["M9", 177.160, 43.610], ["M9", 177.160, 47.610], ["M9", 181.160, 35.610], ["M9", 181.160, 39.610], ["M9", 181.160, 43.610], ["M9", 181.160, 47.610], ["M9", 185.160, 35.610], ["M9", 185.160, 39.610], ["M9", 185.160, 43.610], ["M9", 185.160, 47.610], ["M9", 189.160, 35.610], ["M9", 189.160, 39.610], ["M9", 189.160, 43.610], ["M9", 189.160, 47.610], ["M9", 177.160, 85.610], ["M9", 177.160, 89.610], ["M9", 177.160, 93.610], ["M9", 177.160, 97.610], ["M9", 181.160, 85.610], ["M9", 181.160, 89.610], ["M9", 181.160, 93.610], ["M9", 181.160, 97.610], ["M9", 185.160, 85.610], ["M9", 185.160, 89.610], ["M9", 185.160, 93.610], ["M9", 185.160, 97.610], ["M9", 189.160, 85.610], ["M9", 189.160, 89.610], ["M9", 189.160, 93.610], ["M9", 189.160, 97.610], ["M9", 177.160, 135.610], ["M9", 177.160, 139.610], ["M9", 177.160, 143.610], ["M9", 177.160, 147.610], ["M9", 181.160, 135.610], ["M9", 181.160, 139.610], ["M9", 181.160, 143.610], ["M9", 181.160, 147.610], ["M9", 185.160, 135.610], ["M9", 185.160, 139.610], ["M9", 185.160, 143.610], ["M9", 185.160, 147.610], ["M9", 189.160, 135.610], ["M9", 189.160, 139.610], ["M9", 189.160, 143.610], ["M9", 189.160, 147.610], ["M9", 225.160, 35.610], ["M9", 225.160, 39.610], ["M9", 225.160, 43.610], ["M9", 225.160, 47.610], ["M9", 229.160, 35.610], ["M9", 229.160, 39.610], ["M9", 229.160, 43.610], ["M9", 229.160, 47.610], ["M9", 233.160, 35.610], ["M9", 233.160, 39.610], ["M9", 233.160, 43.610], ["M9", 233.160, 47.610], ["M9", 225.160, 85.610], ["M9", 225.160, 89.610], ["M9", 225.160, 93.610], ["M9", 225.160, 97.610], ["M9", 229.160, 85.610], ["M9", 229.160, 89.610], ["M9", 229.160, 93.610], ["M9", 229.160, 97.610], ["M9", 233.160, 85.610], ["M9", 233.160, 89.610], ["M9", 233.160, 93.610], ["M9", 233.160, 97.610], ["M9", 225.160, 135.610], ["M9", 225.160, 139.610], ["M9", 225.160, 143.610], ["M9", 225.160, 147.610], ["M9", 229.160, 135.610], ["M9", 229.160, 139.610], ["M9", 229.160, 143.610], ["M9", 229.160, 147.610], ["M9", 233.160, 135.610], ["M9", 233.160, 139.610], ["M9", 233.160, 143.610], ["M9", 233.160, 147.610]]
