@@ -140,9 +140,11 @@ include checks/checks.mk
 include model/model.mk
 include flow/views.mk
 
-# The README's small picture of the routed layout (committed, made here)
-doc-image: $(FLOW_DIR)/final/$(DESIGN).gds
-	python3 flow/image_routed.py --gds $< --out doc/layout.png --width 600
+# The README's pictures (committed, made here): the floorplan from the final
+# DEF, and the routed layout from the GDS
+doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
+	python3 flow/image_floorplan.py $(FLOW_DIR)/final/$(DESIGN).def --out doc/layout.png --width 600
+	python3 flow/image_routed.py --gds $(FLOW_DIR)/final/$(DESIGN).gds --out doc/layout_routed.png --width 600
 
 # The whole sign-off from a clean checkout: every stage to GDS and the views,
 # the sign-off command, then the project's own checks on the final netlist
