@@ -1,0 +1,7 @@
+* An inverter, with its device line continued
+
+.SUBCKT INVx1_ASAP7_75t_L A VDD VSS Y
+MM0 Y A VSS VSS nmos_lvt
++ w=81.0n l=20n nfin=3
+MM1 Y A VDD VDD pmos_lvt w=81.0n l=20n nfin=3
+.ENDS
