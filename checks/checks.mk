@@ -139,3 +139,57 @@ test-check-vt-share:
 
 test-check-full-scan:
 	@$(call test_netlists,full-scan,full_scan_bad)
+
+# The ECO's own targets, on the ECO database against the release database.
+# own-checks judges the release database, so OWN_CHECKS leaves these out.
+ECO_RELEASE_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+ECO_DEF ?= $(FLOW_DIR)/eco/final/$(DESIGN).def
+ECO_NETLIST ?= $(FLOW_DIR)/eco/final/$(DESIGN).v
+ECO_BANNED ?= $(FLOW_DIR)/kit_update/banned_cells.txt
+ECO_CHANGE_MAX_PCT = 15
+ECO_CHECKS = eco-banned eco-changes eco-frozen
+eco_pair = --release $(ECO_RELEASE_DEF) --eco $(ECO_DEF)
+
+.PHONY: $(addprefix check-,$(ECO_CHECKS)) $(addprefix test-check-,$(ECO_CHECKS))
+
+# No instance of a cell that the kit update bans
+check-eco-banned:
+	@$(call check_inputs,eco_banned,$(ECO_BANNED) $(ECO_RELEASE_DEF) $(ECO_DEF) $(ECO_NETLIST))
+	@$(call script,eco_banned,python3 checks/eco_targets.py banned --banned $(ECO_BANNED) $(eco_pair) \
+	  --netlist $(ECO_NETLIST))
+
+# Share of standard cells added, removed, re-mastered or moved
+check-eco-changes:
+	@$(call check_inputs,eco_changes,$(ECO_RELEASE_DEF) $(ECO_DEF) $(MACRO_LEFS))
+	@$(call script,eco_changes,python3 checks/eco_targets.py changes $(eco_pair) \
+	  --limit-pct $(ECO_CHANGE_MAX_PCT) --macro-lefs $(MACRO_LEFS))
+
+# Macros, rows, pins and the supply wiring as released
+check-eco-frozen:
+	@$(call check_inputs,eco_frozen,$(ECO_RELEASE_DEF) $(ECO_DEF) $(MACRO_LEFS))
+	@$(call script,eco_frozen,python3 checks/eco_targets.py frozen $(eco_pair) --macro-lefs $(MACRO_LEFS))
+
+# $(call test_eco,CHECK,CASE): runs check-CHECK once for each line of
+# tests/cases/CASE/runs.txt, which gives the verdict that the run must end with
+# and the inputs it reads
+test_eco = log=$(TEST_DIR)/$(2).log; rm -f $$log; mkdir -p $(TEST_DIR); status=1; \
+  while read -r verdict settings; do \
+    echo "== $$verdict $$settings" >> $$log; \
+    $(MAKE) --no-print-directory check-$(1) $$settings < /dev/null >> $$log 2>&1; result=$$?; \
+    case "$$verdict:$$result" in \
+      PASS:0|FAIL:[1-9]*) ;; \
+      *) echo "the $(1) check ended with status $$result, not $$verdict, on $$settings"; status=0;; \
+    esac; \
+  done < tests/cases/$(2)/runs.txt; \
+  $(call expect_failure,$(1),$$log,tests/cases/$(2)/expected.txt)
+
+test-own-checks: $(addprefix test-check-,$(ECO_CHECKS))
+
+test-check-eco-banned:
+	@$(call test_eco,eco-banned,eco_banned_bad)
+
+test-check-eco-changes:
+	@$(call test_eco,eco-changes,eco_changes_bad)
+
+test-check-eco-frozen:
+	@$(call test_eco,eco-frozen,eco_frozen_bad)
