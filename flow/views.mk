@@ -14,7 +14,9 @@ VIEW_LIBS_tt = $(TYPICAL_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS)
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
 
-VIEWS = $(DESIGN).lef $(DESIGN).spef $(VIEW_MODELS) $(addsuffix .sdc,$(VIEW_MODES)) \
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
+
+VIEWS = $(DESIGN).lef $(VIEW_SPEFS) $(VIEW_MODELS) $(addsuffix .sdc,$(VIEW_MODES)) \
   $(DESIGN).v $(DESIGN).gds pt_pin_order.txt
 
 .PHONY: views check-views
@@ -22,10 +24,19 @@ VIEWS = $(DESIGN).lef $(DESIGN).spef $(VIEW_MODELS) $(addsuffix .sdc,$(VIEW_MODE
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 	$(MAKE) --no-print-directory check-views
 
-# Abstract and parasitics
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).spef &: $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
+# Abstract
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
 	@mkdir -p $(VIEWS_WORK)
 	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL).odb $(call layout,flow/views.tcl,$(VIEWS_WORK)/abstract.log)
+
+# Parasitics, one file for each corner, each extracted in a session of its own
+define view_spef
+$(VIEWS_DIR)/$(DESIGN)_$(1).spef: $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=spef VIEW_SPEF=$$@ VIEWS_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL).odb \
+	  $$(call layout,flow/views.tcl,$(VIEWS_WORK)/spef_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_spef,$(corner))))
 
 # The models' constraints are the mode's own without set_driving_cell.
 # OpenROAD's write_timing_model counts the driving cell into every arc, the
@@ -41,8 +52,9 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
 # One session for each model, with that corner's libraries alone
 define view_model
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_WORK)/$(1).sdc $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(VIEWS_WORK)/$(1).sdc $(FINAL).odb $(call stamps,$(VIEWS_COMMON))
 	VIEW=$(1)_$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_SDC=$(VIEWS_WORK)/$(1).sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef \
 	  STAGE_INPUT=$(FINAL).odb $$(call layout,flow/views.tcl,$(VIEWS_WORK)/$(1)_$(2).log)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -68,6 +80,6 @@ check-views:
 	  if [ ! -s $(VIEWS_DIR)/$$view ]; then echo "views: $(VIEWS_DIR)/$$view is missing or empty"; missing=1; fi; \
 	done; test $$missing -eq 0
 	@mkdir -p $(VIEWS_WORK)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODELS="$(VIEW_MODELS)" openroad -exit -no_init -threads $(THREADS) flow/views_check.tcl \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODELS="$(VIEW_MODELS)" VIEW_SPEFS="$(VIEW_SPEFS)" openroad -exit -no_init -threads $(THREADS) flow/views_check.tcl \
 	  > $(VIEWS_WORK)/check.log 2>&1 || { tail -20 $(VIEWS_WORK)/check.log; exit 1; }
 	@grep "^views:" $(VIEWS_WORK)/check.log; ls -l $(addprefix $(VIEWS_DIR)/,$(VIEWS))

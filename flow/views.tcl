@@ -5,14 +5,13 @@ set_thread_count $::env(THREADS)
 
 set design $::env(DESIGN)
 set views_dir $::env(VIEWS_DIR)
-set spef $views_dir/$design.spef
 set view $::env(VIEW)
 
 # A model is written in a session of its own, with its corner's libraries
 # alone. With a second corner loaded, OpenROAD's write_timing_model gives
 # every model the slow corner's clock-to-output, which hides hold misses at
 # the top.
-if {$view ne "abstract"} {
+if {$view ni {abstract spef}} {
     foreach lib $::env(VIEW_LIBS) {
         read_liberty $lib
     }
@@ -20,15 +19,13 @@ if {$view ne "abstract"} {
 read_db $::env(STAGE_INPUT)
 
 if {$view eq "abstract"} {
-    # Abstract
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-
-    # Parasitics. The kit has one set of extraction rules, so the one file
-    # serves every corner.
+} elseif {$view eq "spef"} {
+    # The kit's extraction rules hold one model, which every corner takes
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-    write_spef $spef
+    write_spef $::env(VIEW_SPEF)
 } else {
-    read_spef $spef
+    read_spef $::env(VIEW_SPEF)
 
     # The port budgets count from the mean register arrival on the routed
     # tree, so the constraints come after the wires

@@ -19,32 +19,34 @@ puts "views: netlist $design.v, [llength $ports] ports"
 
 # Parasitics. A driver may go without only where its net has no load, as
 # the unused outputs of tie cells and adders do.
-read_spef $views_dir/$design.spef
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set counts [regexp -all -inline {Found ([0-9]+) (?:partially )?unannotated drivers} $annotation]
-if {[llength $counts] != 4} {
-    error "report_parasitic_annotation gave no counts that this script reads:\n$annotation"
-}
-lassign [lmap {line count} $counts { set count }] unannotated partial
-set listed [lmap line [split $annotation \n] {
-    if {![regexp {^ (\S+)$} $line -> pin]} continue
-    set pin
-}]
-if {[llength $listed] != $unannotated + $partial} {
-    error "report_parasitic_annotation lists [llength $listed] drivers for $unannotated and $partial counted"
-}
-set loaded 0
-foreach name $listed {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        lappend faults "$design.spef: $name drives a load and has no parasitics"
-        incr loaded
+foreach spef $::env(VIEW_SPEFS) {
+    read_spef $views_dir/$spef
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set counts [regexp -all -inline {Found ([0-9]+) (?:partially )?unannotated drivers} $annotation]
+    if {[llength $counts] != 4} {
+        error "report_parasitic_annotation gave no counts that this script reads:\n$annotation"
     }
+    lassign [lmap {line count} $counts { set count }] unannotated partial
+    set listed [lmap line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> pin]} continue
+        set pin
+    }]
+    if {[llength $listed] != $unannotated + $partial} {
+        error "report_parasitic_annotation lists [llength $listed] drivers for $unannotated and $partial counted"
+    }
+    set loaded 0
+    foreach name $listed {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend faults "$spef: $name drives a load and has no parasitics"
+            incr loaded
+        }
+    }
+    if {$partial} {
+        lappend faults "$spef: $partial drivers only partly annotated"
+    }
+    puts "views: parasitics $spef, $unannotated drivers without wires, $loaded of them with a load"
 }
-if {$partial} {
-    lappend faults "$design.spef: $partial drivers only partly annotated"
-}
-puts "views: parasitics $design.spef, $unannotated drivers without wires, $loaded of them with a load"
 
 # Abstract: a block with every port of the netlist and both supplies
 read_lef $views_dir/$design.lef
