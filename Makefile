@@ -95,10 +95,6 @@ test-check-floorplan:
 cell-mix: $(FLOW_DIR)/detail_place/$(DESIGN).odb
 	python3 flow/cell_mix.py $(FLOW_DIR)/detail_place/$(DESIGN).v $(FLOW_DIR)/detail_place/cell_mix.txt
 
-# Cells that the late kit update bans, in the synthesized netlist
-kit-update: $(NETLIST)
-	python3 flow/kit_update.py --netlist $(NETLIST) --report $(SYNTH_DIR)/kit_update.txt --banned $(SYNTH_DIR)/banned_cells.txt
-
 # Continuous integration: synthesis through placement and stitching, then
 # equivalence, the floorplan check and sign-off's early checks
 ci-flow: detail_place
@@ -133,12 +129,14 @@ ci:
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-ci-self-test: test-check-floorplan test-own-checks
+ci-self-test: test-check-floorplan test-kit-update test-own-checks
 
 include flow/backend.mk
 include checks/checks.mk
 include model/model.mk
 include flow/views.mk
+include flow/kit_update.mk
+include flow/eco.mk
 
 # The README's pictures (committed, made here): the floorplan from the final
 # DEF, and the routed layout from the GDS
@@ -146,7 +144,15 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 	python3 flow/image_floorplan.py $(FLOW_DIR)/final/$(DESIGN).def --out doc/layout.png --width 600
 	python3 flow/image_routed.py --gds $(FLOW_DIR)/final/$(DESIGN).gds --out doc/layout_routed.png --width 600
 
-# The whole sign-off from a clean checkout: every stage to GDS and the views,
-# the sign-off command, then the project's own checks on the final netlist
-signoff: final views
-	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+# The whole sign-off from a clean checkout: the release database and its
+# views, signed off with the own checks on its netlist, then the kit-update
+# ECO on that database and its views, signed off with the own checks and the
+# ECO's own targets. A failure in one part does not stop the other.
+signoff: final views eco eco-views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --release || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --release || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
+	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
+	exit $$status

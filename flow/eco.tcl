@@ -1,0 +1,180 @@
+# Kit-update ECO on the routed release database: the banned cells are
+# replaced, timing and limits are repaired at the raised wire capacitance, and
+# only the nets that the changes touch are routed again. Cells that the ECO
+# does not change keep their places.
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+set banned {}
+set in [open $::env(ECO_BANNED_CELLS)]
+while {[gets $in line] >= 0} {
+    set words [split [string trim $line]]
+    if {[llength $words]} {
+        lappend banned [lindex $words 0]
+    }
+}
+close $in
+if {![llength $banned]} {
+    error "the banned list $::env(ECO_BANNED_CELLS) is empty"
+}
+set_dont_use $banned
+
+set report [open $stage_dir/eco.txt w]
+remove_fillers
+set start_insts {}
+foreach inst [$block getInsts] {
+    lappend start_insts [$inst getName]
+}
+puts $report "start_instances [llength $start_insts]"
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+
+# Banned instances. A four- or five-input AND or OR becomes a three-input one
+# of the same name, flavour and drive, fed by a two- or three-input gate of
+# its kind that takes the inputs with the most setup slack.
+set db [ord::get_db]
+proc eco_master {name} {
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} {
+        error "the kit has no cell $name"
+    }
+    return $master
+}
+proc input_slack {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+proc connect_term {inst term net} {
+    set iterm [$inst findITerm $term]
+    $iterm connect $net
+}
+
+# Slacks are read for every banned instance before the first edit, so that
+# the timer is not updated between edits
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[lsearch -exact $banned $name] < 0} continue
+    if {![regexp {^(AND|OR)([45])x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $name -> kind inputs drive flavour]} {
+        error "no replacement is known for $name ([$inst getName])"
+    }
+    set terms {}
+    foreach term {A B C D E} {
+        set iterm [$inst findITerm $term]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend terms [list [input_slack $iterm] [$iterm getNet]]
+        }
+    }
+    if {[llength $terms] != $inputs} {
+        error "[$inst getName] has [llength $terms] connected inputs, not $inputs"
+    }
+    set nets [lmap term [lsort -real -decreasing -index 0 $terms] { lindex $term 1 }]
+    lappend candidates [list $inst $kind $inputs $drive $flavour $nets]
+}
+
+global_route -start_incremental
+set replaced 0
+set touched_nets {}
+set new_insts {}
+foreach candidate $candidates {
+    lassign $candidate inst kind inputs drive flavour nets
+    set main [eco_master ${kind}3x[expr {$drive eq "1" ? 1 : 2}]_ASAP7_75t_$flavour]
+    set feeder [eco_master [expr {$inputs == 4 ? "${kind}2x2" : "${kind}3x1"}]_ASAP7_75t_$flavour]
+    set output [[$inst findITerm Y] getNet]
+    set feeder_nets [lrange $nets 0 [expr {$inputs - 3}]]
+    set direct_nets [lrange $nets [expr {$inputs - 2}] end]
+
+    set inst_name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $main $inst_name]
+    set feeder_inst [odb::dbInst_create $block $feeder eco_feed_$replaced]
+    foreach new [list $inst $feeder_inst] {
+        $new setOrient $orient
+        $new setLocation {*}$location
+        $new setPlacementStatus PLACED
+        lappend new_insts [$new getName]
+    }
+    set link [odb::dbNet_create $block eco_feed_net_$replaced]
+
+    foreach term {A B C} net [linsert $direct_nets 0 $link] {
+        connect_term $inst $term $net
+    }
+    foreach term [lrange {A B C} 0 [llength $feeder_nets]-1] net $feeder_nets {
+        connect_term $feeder_inst $term $net
+    }
+    connect_term $feeder_inst Y $link
+    connect_term $inst Y $output
+    foreach net [concat $nets [list $output $link]] {
+        dict set touched_nets [$net getName] 1
+    }
+    incr replaced
+}
+puts $report "replaced $replaced"
+puts $report "feeders_added $replaced"
+global_connect
+
+# Only the new and replaced cells move: every other cell is locked while the
+# placement is made legal
+proc legalize_new_cells {keep} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set keep {}
+foreach name $start_insts {
+    dict set keep $name 1
+}
+foreach name $new_insts {
+    dict unset keep $name
+}
+legalize_new_cells $keep
+
+# The nets on a changed cell are routed again
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set_thread_count $::env(THREADS)
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+report_scene_timing $stage_dir/timing_replaced.txt
+
+# Setup, hold, slew and load at the raised capacitance, routed and extracted
+# again in each round. Cells are resized or added, never moved. Every net is
+# extracted exactly, since the quick estimate of the others left three nets
+# within 2 ps of the slew limit unrepaired.
+set_thread_count $::env(ROUTE_THREADS)
+repair_routed_timing -rounds $::env(ECO_REPAIR_ROUNDS) \
+    -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES) -exact] \
+    -design_args [list -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)] \
+    -repair_args {-skip_cell_moves} \
+    -route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+set_thread_count $::env(THREADS)
+set violations [detailed_route_num_drvs]
+puts $report "route_violations $violations"
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+report_scene_timing $stage_dir/timing.txt
+report_scene_paths $stage_dir/paths
+close $report
+save_stage
+
+if {$violations != 0} {
+    error "$violations routing violations are left, see $stage_dir/drc.rpt"
+}
