@@ -17,3 +17,16 @@ proc layout_route_first {layers limits} {
         set_net_routing -layers $layers -max_length $length $name
     }
 }
+
+# Repair of a routed database on extracted wires: rounds of setup, hold, slew
+# and load repair, each routed and extracted again, a round that gains too
+# little taken back. Every net is extracted exactly, since the quick estimate
+# left nets within 2 ps of the slew limit unrepaired in the kit-update ECO.
+# Cells are resized or added, never moved.
+proc layout_repair_routed {rounds setup_margin hold_margin rules limit_margin route_iterations} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -exact] \
+        -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
+        -repair_args {-skip_cell_moves} \
+        -route_args [list -droute_end_iter $route_iterations]
+}
