@@ -154,17 +154,11 @@ set_thread_count $::env(THREADS)
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_scene_timing $stage_dir/timing_replaced.txt
 
-# Setup, hold, slew and load at the raised capacitance, routed and extracted
-# again in each round. Cells are resized or added, never moved. Every net is
-# extracted exactly, since the quick estimate of the others left three nets
-# within 2 ps of the slew limit unrepaired.
+# Setup, hold, slew and load at the raised capacitance, in the router's own
+# rounds of repair on extracted wires
 set_thread_count $::env(ROUTE_THREADS)
-repair_routed_timing -rounds $::env(ECO_REPAIR_ROUNDS) \
-    -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES) -exact] \
-    -design_args [list -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)] \
-    -repair_args {-skip_cell_moves} \
-    -route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+layout_repair_routed $::env(ECO_REPAIR_ROUNDS) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
+    $::env(EXTRACTION_RULES) $::env(ECO_LIMIT_MARGIN) $::env(ROUTE_ITERATIONS)
 set_thread_count $::env(THREADS)
 set violations [detailed_route_num_drvs]
 puts $report "route_violations $violations"
