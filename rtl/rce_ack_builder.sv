@@ -160,7 +160,24 @@ module rce_ack_builder
                    + {3'd0, responses_in_flight[2]} + {3'd0, responses_in_flight[3]};
   assign ack_room = occupancy <= 4'(QUEUE_DEPTH + 1);
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))));
+`endif
 
 endmodule

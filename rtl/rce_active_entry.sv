@@ -282,13 +282,29 @@ module rce_active_entry
   assign word = '{limit: limit_q, demand: demand_q, credit: credit_q, consumed: consumed_q, base: base_q};
 
   // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(allocate && valid_q)) else $error("allocation into a valid entry");
       assert (!(pick && !eligible)) else $error("pick of an ineligible entry");
       assert (!(release_entry && !frozen_q)) else $error("release without a write-back");
       assert (!(writeback_begin && (frozen_q || writeback_end))) else $error("second write-back of one entry");
     end
   end
+`endif
 
 endmodule

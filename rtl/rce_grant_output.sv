@@ -114,12 +114,28 @@ module rce_grant_output (
   assign gnt_data = {skid_first_q, 32'd0};
 
   // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (zero_count_next <= 4'(ZERO_DEPTH)) else $error("zero-size grant queue overflow");
       assert (!(skid_push && skid_count_q == 2'd2)) else $error("skid buffer overflow");
       assert (!(pick_valid && !pick_enable)) else $error("pick without room");
     end
   end
+`endif
 
 endmodule

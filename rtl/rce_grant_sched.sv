@@ -657,8 +657,23 @@ module rce_grant_sched
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(bc_config && match_any)) else $error("configuration broadcast for a resident sender");
       assert ((match_vector & (match_vector - 1'b1)) == '0) else $error("sender resident in two entries");
       assert (!(sop_accept && !sop_valid)) else $error("accept without a scheduler op");
@@ -668,5 +683,6 @@ module rce_grant_sched
       assert (!(admit_allocate && !free_any)) else $error("admission without a free entry");
     end
   end
+`endif
 
 endmodule

@@ -169,11 +169,27 @@ module rce_pending_set (
   assign candidate_sender = candidate_sender_q;
 
   // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(take && !candidate_valid_q)) else $error("admission without a candidate");
       assert (!(set_valid && write_valid && set_sender == write_sender)) else $error("two writes to one pending bit");
     end
   end
+`endif
 
 endmodule

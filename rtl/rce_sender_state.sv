@@ -394,9 +394,26 @@ module rce_sender_state
     );
   end
 
-  header_after_header : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  header_after_header : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(issue && c2_valid && uses_state(c1_op) && uses_state(c2_op) && (c2_op.sender == c1_op.sender)));
 
-  sop_one_push : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(header_push & sop_push)));
+  sop_one_push : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(|(header_push & sop_push)));
+`endif
 
 endmodule

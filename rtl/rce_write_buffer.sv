@@ -109,6 +109,23 @@ module rce_write_buffer (
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full && !drain));
+  // Checks
+`ifndef SYNTHESIS
+  // Nothing is checked before the first reset, because a random start state
+  // is only cleared by it. The flag is for simulation alone.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && full && !drain));
+`endif
 
 endmodule
