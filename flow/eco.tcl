@@ -95,8 +95,8 @@ foreach candidate $candidates {
         $new setOrient $orient
         $new setLocation {*}$location
         $new setPlacementStatus PLACED
-        lappend new_insts [$new getName]
     }
+    lappend new_insts [$feeder_inst getName]
     set link [odb::dbNet_create $block eco_feed_net_$replaced]
 
     foreach term {A B C} net [linsert $direct_nets 0 $link] {
@@ -116,8 +116,9 @@ puts $report "replaced $replaced"
 puts $report "feeders_added $replaced"
 global_connect
 
-# Only the new and replaced cells move: every other cell is locked while the
-# placement is made legal
+# Only the new cells move: every other cell is locked while the placement is
+# made legal. A replaced cell is narrower than the banned one and keeps its
+# place.
 proc legalize_new_cells {keep} {
     set locked {}
     foreach inst [$::block getInsts] {
@@ -155,13 +156,63 @@ extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_scene_timing $stage_dir/timing_replaced.txt
 
 # Setup, hold, slew and load at the raised capacitance, in the router's own
-# rounds of repair on extracted wires
+# rounds of repair on extracted wires. The cells of the release database stay
+# locked, so that a resized cell makes no room by pushing its neighbours.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
 set_thread_count $::env(ROUTE_THREADS)
 layout_repair_routed $::env(ECO_REPAIR_ROUNDS) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
     $::env(EXTRACTION_RULES) $::env(ECO_LIMIT_MARGIN) $::env(ROUTE_ITERATIONS)
 set_thread_count $::env(THREADS)
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set violations [detailed_route_num_drvs]
 puts $report "route_violations $violations"
+
+# A pin that the repair leaves over the slew limit gets the next faster
+# flavour of its net's driver. The flavours share footprint and pins, so no
+# cell moves and no wire changes.
+proc slew_missing_drivers {} {
+    with_scan_enable_free {
+        tee -quiet -variable text {report_check_types -max_slew -violators -digits 1}
+    }
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+set swapped 0
+for {set round 0} {$round < 2} {incr round} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+    set drivers [slew_missing_drivers]
+    if {![llength $drivers]} break
+    foreach name $drivers {
+        set master [[[$block findInst $name] getMaster] getName]
+        set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
+        if {$faster eq $master || [lsearch -exact $banned $faster] >= 0} {
+            error "$name ($master) misses the slew limit and has no faster flavour"
+        }
+        replace_cell $name $faster
+        incr swapped
+    }
+}
+puts $report "flavour_swaps_for_slew $swapped"
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_scene_timing $stage_dir/timing.txt
