@@ -92,7 +92,10 @@ def main():
     print(f"cells {merged.cells()} instances {instances} dbu {merged.dbu}")
     if errors:
         sys.exit(f"{errors} errors, no GDS written")
-    merged.write(args.out)
+    # Without dates, so that the same DEF gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}")
 
 
