@@ -11,92 +11,75 @@ registers and resets are specified in *Interface of the receive reliability
 engine*, called the interface page below, and its design in *Plan of the
 receive reliability engine*.
 
-The block is not signed off. The runs in runs/ say which checks have run on
-which layout, and the limits of what is delivered are listed at the end of
-this page.
+Two databases are delivered. The release database is the one that ``make
+final`` builds and that sign-off signed off. The ECO database is the release
+database after the late kit update, closed by ECO (``make eco``) and signed
+off again at the raised wire capacitance. The chip takes the ECO database. The
+README names the run and commit behind each figure, and runs/ holds the
+records.
 
 Views
 -----
 
-``make views`` collects the hand-off views of the routed block in
-``build/flow/views/``. It runs the final stage first where that is out of
-date, writes the abstract, the parasitics and the timing models from the final
-database, and copies the netlist, the GDS, the constraints and the
-pass-through pin order beside them. The target fails when any of these files
-is missing or empty, or when a fresh OpenROAD session cannot read the
-abstract, the models and the SPEF back against the netlist. The last four
-files in the table are written by stages of the same flow and are not copied.
+``make views`` collects the hand-off views of the release database in
+``build/flow/views/``, and ``make eco-views`` those of the ECO database in
+``build/flow/eco/views/``. Both write the abstract, the parasitics and the
+timing models from the final database, and copy the netlist, the GDS, the
+constraints and the pass-through pin order beside them. Each fails when a
+file is missing or empty, or when a fresh OpenROAD session cannot read the
+abstract, the models and the SPEF back against the netlist. Nothing built is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Written by
+     - File, in ``build/flow/views/`` or ``build/flow/eco/views/``
      - Notes
    * - LEF abstract
-     - ``build/flow/views/rce.lef``
-     - ``make views``
+     - ``rce.lef``
      - the outline, the signal pins and the VDD and VSS pins on M9, with
        every layer from M1 to M9 blocked over the whole block
    * - Liberty timing models
-     - ``build/flow/views/rce_MODE_CORNER.lib``, for MODE ``func`` or
-       ``shift`` and CORNER ``ss``, ``tt`` or ``ff``
-     - ``make views``
+     - ``rce_MODE_CORNER.lib``, for MODE ``func`` or ``shift`` and CORNER
+       ``ss``, ``tt`` or ``ff``
      - six files, each with one cell ``rce`` in a library of the file's
-       name, timed on the SPEF below with propagated clocks; timing only,
-       no power
+       name, timed on its corner's SPEF with propagated clocks, each written
+       in a session of its own; timing only, no power
    * - SPEF
-     - ``build/flow/views/rce.spef``
-     - ``make views``
-     - the routed signal nets with their coupling capacitance, extracted with
-       the platform's rules; one file for SS, TT and FF, because the kit has
-       a single set of extraction rules
+     - ``rce_ss.spef``, ``rce_tt.spef``, ``rce_ff.spef``
+     - the routed signal nets with their coupling capacitance, each corner
+       extracted in a session of its own. The kit has one set of extraction
+       rules, so the three files of a database are alike. The ECO's are
+       extracted with the kit update's rules, 8 % more capacitance on every
+       routing layer.
    * - Netlist
-     - ``build/flow/views/rce.v``
-     - ``make views``, copied from ``make final``
+     - ``rce.v``
      - the routed netlist with scan stitched, fillers left out, no supply pins
    * - GDS
-     - ``build/flow/views/rce.gds``
-     - ``make views``, copied from ``make final``
-     - the kit's cell layouts merged, and each SRAM as a black box with its
-       LEF pins and outline
+     - ``rce.gds``
+     - the kit's cell layouts merged, and each SRAM as its outline and pin
+       labels (see SRAM)
    * - Constraints
-     - ``build/flow/views/func.sdc``, ``build/flow/views/shift.sdc``
-     - ``make views``, copied from ``constraints/``
+     - ``func.sdc``, ``shift.sdc``
      - one SDC for each mode, in ps and fF, kept by hand
    * - Pass-through pin order
-     - ``build/flow/views/pt_pin_order.txt``
-     - ``make views``, copied from ``make floorplan``
-     - see Pins
-   * - Routed DEF
-     - ``build/flow/final/rce.def``
-     - ``make final``
-     - placement, routing, fill and the power grid
-   * - Layout picture
-     - ``build/flow/image/rce_routed.png``
-     - ``make image-final``
-     - drawn from the GDS
-   * - Scan chains
-     - ``build/flow/scan_stitch/chains.txt``
-     - ``make scan_stitch``
-     - see Scan
-   * - Supply feed points
-     - ``build/flow/ir/sources.toml``
-     - ``make ir``
-     - see Power
+     - ``pt_pin_order.txt``
+     - see Pins; the ECO leaves it as it is
+
+The routed DEF of each database is ``build/flow/final/rce.def`` and
+``build/flow/eco/final/rce.def``, and the scan chains are in
+``build/flow/scan_stitch/chains.txt`` for both.
 
 The chip can place the block from its LEF and time it from the Liberty models,
-or time it flat from the netlist and the SPEF. Each model is written in a
-session that loads only its own corner's libraries, from its mode's SDC
-without the ``set_driving_cell`` line, so that the fast corner's arcs never
-take the slow corner's clock-to-output and no arc counts the input driver that
-the SDC assumes. A model carries the clock latency to the block's registers,
-so the chip balances its own tree against it. Ports with no timing path inside
-the block have no arcs. These are the descriptor bits that the interface page
-gives as zero, the header bits that the engine ignores, and ``scan_en``, which
-each mode holds by case analysis. Timing through the SRAMs in the SS and FF
-models rests on their typical-only model and is an estimate.
+or time it flat from the netlist and the SPEF. Each model is written from its
+mode's SDC without the ``set_driving_cell`` line, so that no arc counts the
+input driver that the SDC assumes. A model carries the clock latency to the
+block's registers, so the chip balances its own tree against it. Ports with no
+timing path inside the block have no arcs. These are the descriptor bits that
+the interface page gives as zero, the header bits that the engine ignores, and
+``scan_en``, which each mode holds by case analysis. Timing through the SRAMs
+rests on their typical-only model and is an estimate.
 
 Pins
 ----
@@ -180,24 +163,31 @@ Clocks and port budgets
    * - Clock
      - Functional
      - Scan shift
-     - Latency to the registers, SS
-     - Latency to the registers, FF
+     - Insertion delay, SS
+     - Insertion delay, TT
+     - Insertion delay, FF
+     - Skew at the port registers, SS
    * - ``core_clk``
      - 1.25 ns
      - 10 ns
-     - 383.1 ps
-     - 210.6 ps
+     - 359.8 ps
+     - 259.1 ps
+     - 202.1 ps
+     - 17.1 ps (444 registers)
    * - ``dp_clk``
      - 1.00 ns, asynchronous to ``core_clk``
      - 10 ns
-     - 319.2 ps
-     - 181.0 ps
+     - 307.1 ps
+     - 224.1 ps
+     - 176.1 ps
+     - 4.5 ps (1,152 registers)
 
-The latency is the mean clock arrival at the block's registers, from the clock
-pin, after the clock tree and before routing (runs/clock_tree.rst). The
-registers on port paths lie within 9 ps of that mean. Nothing crosses between
-the two clocks inside the block. The routed latencies come from sign-off's
-timing on the extracted layout and are not given here.
+The insertion delay is the mean clock arrival at the block's registers from
+the clock pin, and the skew is the spread of the port registers about it,
+both from sign-off's timing of the extracted release database (``signoff_3``,
+whose layout ``make final`` rebuilds byte for byte). The ECO changes no clock
+tree cell, and sign-off's frozen check holds the tree to the release's.
+Nothing crosses between the two clocks inside the block.
 
 Every port budget is the time that the chip may use outside the block, and it
 counts from the block's mean register arrival, not from the clock pin. A
@@ -281,6 +271,12 @@ at which each reset takes effect, the minimum pulse, the memory sweep after a
 core reset and when ``hdr_ready`` rises again. Each reset alone leaves the
 other domain running.
 
+The two resets may be asserted and released in any order, and either may
+toggle while the other is held. At power-up the chip holds both for at least
+four cycles of their clocks with the clocks running, and releases
+``core_rst_n`` at least 260 ``core_clk`` cycles before it first offers a
+header, or it waits for ``hdr_ready``, which the link's handshake does anyway.
+
 The constraints time each reset pin only as a maximum delay of one period of
 its clock from the pin to the synchronizer, with no hold check. In scan shift
 the synchronizers' first stages take scan data and not the pins, and the
@@ -342,43 +338,98 @@ signals on M2 to M7. The block's supply pins are its M9 straps, 0.96 um wide
 and the full height of the die. VDD straps are centred at x = 3.160 + 4k um
 (k = 0 to 58) and VSS straps at x = 5.160 + 4k um (k = 0 to 57). The chip
 connects to them from above, and nothing of the chip should be routed over the
-block on M1 to M9.
+block on M1 to M9. The ECO leaves every supply wire and via as it is.
 
-The block's grid was sized for bumps that feed these straps directly. Its
-drop analysis assumes 16 um pads, each net's pads on a 50 um grid centred on
-the die, and the two nets' grids offset by 25 um both ways:
+Bump plan
+~~~~~~~~~
+
+The block's drop is analysed with 16 um bump pads over its M9 straps, on one
+lattice of 25 um centred on the die, ten columns by six rows. VDD takes the
+sites in even columns and rows and VSS those in odd ones, so each net's bumps
+are 50 um apart, the two nets' arrays are offset by 25 um both ways, and each
+net has 15 bumps. The plan looks the same to both nets after a half turn, so
+both are fed alike (runs/bump_plan.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Pad centres, um
+     - Bumps
      - Feed points
    * - VDD
-     - x = 18.665 + 50i (i = 0 to 4), y = 4.110 + 50j (j = 0 to 3)
-     - 280
+     - x = 6.165 + 50i (i = 0 to 4), y = 16.61 + 50j (j = 0 to 2)
+     - 15
+     - 228
    * - VSS
-     - x = 43.665 + 50i (i = 0 to 3), y = 29.110 + 50j (j = 0 to 2)
-     - 192
+     - x = 31.165 + 50i (i = 0 to 4), y = 41.61 + 50j (j = 0 to 2)
+     - 15
+     - 228
 
-Each pad feeds its net at four points along each of the four straps of that
-net under it, and every feed point is held at the ideal supply. The points, with their layer, are listed
-in ``sources.toml``, which sign-off reads. If the chip's bumps land elsewhere,
-the block's drop has to be run again with the real feed points.
+The pads of the west VDD column and the east VSS column overhang the block
+by 1.8 um. Each pad feeds its net at four points along each of the four straps
+of that net under it, and every feed point is held at the ideal supply. The
+ir stage (``make ir``) writes the plan to ``build/flow/ir/bumps.txt`` and the
+points to ``build/flow/ir/sources.toml``, which sign-off reads from
+``signoff/rce.toml``. If the chip's bumps land elsewhere, the block's drop has
+to be run again with the real feed points.
 
-The block's static drop from its feed points to the cell rails is 12.90 mV
-(1.84%) on VDD and 13.70 mV (1.96%) on VSS at the typical corner (estimate,
-runs/grid_ir.rst), against the specification's 2.5% per rail. Drops in a
-hierarchy add, so this is the block's share of the chip's budget, and
-everything above the feed points (package, bumps and any chip metal) comes on
-top. If the cells are to see no more than 2.5% in all, the chip has 0.66% on
-VDD and 0.54% on VSS left above the block's feed points.
+Drop
+~~~~
 
-The drop stage's power report gives 92.5 mW at the typical corner, 36.7 mW of
-it in the 16 macros, with an activity of 0.1 on every input and no clock tree
-yet (estimate). The macros' figure comes from their Liberty with ungated
+Sign-off's static drop from the feed points to the cell pins, at the typical
+corner on the workload's power, is 0.926 % (6.48 mV) on VDD and 1.236 %
+(8.65 mV) on VSS for the release database (runs/bump_plan.rst, on the layout
+that ``make final`` rebuilds). The kit-update ECO adds cells and 8 % of wire
+capacitance on the same grid; the flow's drop stage estimated 0.99 % and
+1.27 % for it before the ECO's sign-off, and the ECO's sign-off gives the
+figure in the README. Both rest on the SRAM's typical-only Liberty and are
+estimates. Drops in a hierarchy add, so these are the block's share of the
+chip's 2.5 % per rail, and everything above the feed points (package, bumps
+and chip metal) comes on top. If the cells are to see no more than 2.5 % in
+all, the chip has about 1.2 % left above the block's feed points on each rail.
+
+Sign-off's workload power is 54.3 mW at the typical corner, 36.7 mW of it in
+the 16 macros. The macros' figure comes from their Liberty with ungated
 clocks, about 2.3 mW each, which covers the specification's 2.0 mW per macro.
-The workload's activity has not been used for power yet.
+
+SRAM
+----
+
+The kit has no layout of ``fakeram_256x64``, so the GDS draws each of the 16
+instances as its outline and pin labels. The block's DRC and LVS therefore did
+not see the inside of the macro, nor the spacing of the macro's own shapes to
+the block's wires. The chip must merge the macro's real layout and run DRC
+again over the block.
+
+One fault is known to wait there. In the macro's LEF every signal pin spans
+x = 0 to 0.024 um, and the M4 supply stripes start at x = 0.048 um, so 35 of
+its pins (16 bits each of ``rd_out`` and ``wd_in``, ``addr_in[1]``,
+``addr_in[5]`` and ``we_in``) face a stripe of the same macro 24 nm away
+against M4's 40 nm. When the GDS drew the LEF's shapes, DRC marked those gaps
+(runs/drc_markers.rst). Every marker lay between the pin and the macro's own
+stripe; at each, the block's routed wire ended flush on the pin's inner edge
+and came no closer to the stripe than the pin does. A macro whose layout keeps
+its stripes 40 nm from its pins clears them, and the block's wires then meet
+the rule as well.
+
+The macros' supply pins are M4 stripes, joined to the block's M8 straps by
+via stacks. Their clock pins are not gated and hang on the register tree.
+
+Kit-update ECO
+--------------
+
+The late kit update bans every cell with a series stack of four or more
+transistors and every SLVT sequential cell, and raises wire capacitance by 8 %
+on every routing layer (runs/kit_damage.rst). The release database held
+2,233 banned instances, all four- and five-input AND and OR gates, and no
+banned sequential cell. The ECO (runs/eco.rst) replaced each by a three-input
+gate of the same name in the same place, fed by a new two- or three-input
+gate, repaired hold behind them at the raised capacitance, and routed only the
+nets on the changed cells. Ports, pins and their order, the outline, the
+macros, the rows, the clock tree, the power grid and the place of every cell
+that it kept are as in the release database. The README gives the counts of
+changed cells and the timing before and after.
 
 Timing views and corners
 ------------------------
@@ -407,10 +458,9 @@ The block is timed in two modes, ``func`` (``scan_en`` at 0) and ``shift``
      - static drop and power, and sign-off's timing
 
 The cells and nets carry 5% OCV, and the SRAMs 10% because they have a typical
-view only. The final stage extracts the routed wires with the platform's
-extraction rules, with M8 and M9 given the resistance that the platform leaves
-out. The final stage reports setup and hold at SS and FF in both modes on
-those wires, and runs/routing.rst records the slack.
+view only. Sign-off extracts the release database with the kit's extraction
+rules and the ECO database with the kit update's copy, whose capacitance is
+8 % higher on every routing layer, at every corner.
 
 Known limits
 ------------
@@ -418,18 +468,12 @@ Known limits
 - The SRAMs have a typical-only model. Every figure that rests on it is an
   estimate: timing through the macros at SS and FF (the typical view with a
   10% derate stands in for both), the macro power and the static drop.
-- The GDS holds each SRAM as a black box with the pins and outline of its LEF,
-  because the kit has no layout of it. DRC and LVS of the chip see the same
-  black box.
-- ``make views`` has been run, and its views read back, only on a routed
-  database built from earlier floorplan and power grid scripts, not yet on
-  the delivered one.
+- The GDS holds each SRAM as its outline and pin labels, because the kit has
+  no layout of it, so the block's DRC and LVS did not see the macro's inside
+  or its shapes' spacing to the block's wires (see SRAM).
 - ASAP7's technology LEF has no antenna rules, so the antenna check of the
   block finds nothing, and wires that the chip brings to the block's pins are
   not checked by it.
-- The static drop was run on the placed floorplan with vectorless activity,
-  not on the routed layout and not with the workload's activity.
-- The late kit update, which bans every four-high series stack and every SLVT
-  sequential cell and raises wire capacitance by 8%, has not been applied.
-  The first synthesis holds 4.36% of its cells in banned masters
-  (runs/first_synthesis.rst).
+- The drop assumes the bump plan above and ideal supplies at the feed points.
+- No ATPG and no at-speed test have been run; the scan chains are checked by a
+  flush simulation only.
