@@ -8,6 +8,9 @@ ECO_KIT = $(KIT_RC_SCRIPT) $(KIT_RULES) $(KIT_BANNED)
 ECO_ENV = RC_SCRIPT=$(KIT_RC_SCRIPT) EXTRACTION_RULES=$(KIT_RULES) ECO_BANNED_CELLS=$(KIT_BANNED)
 export ECO_REPAIR_ROUNDS = 3
 export ECO_LIMIT_MARGIN = 5
+# The cells' Liberty slew limit, in ps, which sign-off holds every pin to
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 export ECO_CHANGE_MAX_PCT = 15
 
 .PHONY: eco

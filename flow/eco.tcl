@@ -175,44 +175,107 @@ foreach name $locked {
         $inst setPlacementStatus PLACED
     }
 }
-set violations [detailed_route_num_drvs]
-puts $report "route_violations $violations"
 
-# A pin that the repair leaves over the slew limit gets the next faster
-# flavour of its net's driver. The flavours share footprint and pins, so no
-# cell moves and no wire changes.
-proc slew_missing_drivers {} {
+# A cell pin that the repair leaves within ECO_LIMIT_MARGIN percent of the
+# slew limit gets the next faster flavour of its net's driver, which has the same
+# footprint and pins, so no cell moves and no wire changes. Where the driver
+# is SLVT already, a buffer goes before the pin at the middle of the net's
+# wires, and only that net is routed again. The margin covers sign-off's own
+# extraction, which read 6 ps more slew than ours on such a net in a trial.
+proc slew_close_pins {limit} {
     with_scan_enable_free {
+        foreach mode {func shift} {
+            set_mode $mode
+            set_max_transition $limit [current_design]
+        }
+        set_mode func
         tee -quiet -variable text {report_check_types -max_slew -violators -digits 1}
     }
-    set drivers {}
+    set pins {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] 1
-            }
+        set inst [get_cells -quiet -of_objects [get_pins $pin]]
+        if {$inst ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            lappend pins $pin
         }
     }
-    return [dict keys $drivers]
+    return [lsort -unique $pins]
 }
-set swapped 0
-for {set round 0} {$round < 2} {incr round} {
-    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
-    set drivers [slew_missing_drivers]
-    if {![llength $drivers]} break
-    foreach name $drivers {
-        set master [[[$block findInst $name] getMaster] getName]
-        set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
-        if {$faster eq $master || [lsearch -exact $banned $faster] >= 0} {
-            error "$name ($master) misses the slew limit and has no faster flavour"
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
+    }
+    error "net [$net getName] has no driver"
+}
+set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_LIMIT_MARGIN)) / 100.0}]
+set swapped 0
+set buffered 0
+for {set round 0} {$round < 3} {incr round} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+    set pins [slew_close_pins $slew_target]
+    if {![llength $pins]} break
+
+    set buffer_pins {}
+    set faster_drivers {}
+    foreach pin $pins {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        set driver [net_driver $net]
+        set master [[$driver getMaster] getName]
+        set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
+        puts $report [format "slew_round %d %s %.1f ps, driver %s %s" $round $pin \
+            [get_property [get_pins $pin] slew_max] [$driver getName] $master]
+        if {$faster ne $master && [lsearch -exact $banned $faster] < 0} {
+            dict set faster_drivers [$driver getName] $faster
+        } else {
+            lappend buffer_pins [list $pin [$net getName]]
+        }
+    }
+    dict for {name faster} $faster_drivers {
         replace_cell $name $faster
         incr swapped
     }
+    if {![llength $buffer_pins] || $round == 2} continue
+
+    global_route -start_incremental
+    set new_buffers {}
+    set touched {}
+    foreach entry $buffer_pins {
+        lassign $entry pin net_name
+        set box [[[$block findNet $net_name] getWire] getBBox]
+        set at [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [list $pin] -location $at \
+            -buffer_name eco_slew_buf -net_name eco_slew_net]
+        set buffer [$block findInst [get_full_name $buffer]]
+        lappend new_buffers [$buffer getName]
+        dict set touched $net_name 1
+        dict set touched [[[$buffer findITerm Y] getNet] getName] 1
+        incr buffered
+    }
+    set keep {}
+    foreach inst [$block getInsts] {
+        dict set keep [$inst getName] 1
+    }
+    foreach name $new_buffers {
+        dict unset keep $name
+    }
+    legalize_new_cells $keep
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    set_thread_count $::env(THREADS)
 }
 puts $report "flavour_swaps_for_slew $swapped"
+puts $report "buffers_for_slew $buffered"
+set violations [detailed_route_num_drvs]
+puts $report "route_violations $violations"
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_scene_timing $stage_dir/timing.txt
