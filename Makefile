@@ -150,9 +150,9 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # ECO's own targets. A failure in one part does not stop the other.
 signoff: final views eco eco-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --release || status=1; \
+	signoff run signoff/$(DESIGN).toml --release -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --release || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --release -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
 	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
 	exit $$status
