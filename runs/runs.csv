@@ -13,3 +13,8 @@ signoff_1,94ec6bf,sign-off (layout of 654eca0),,12210,10581,237.330 x 158.220,,5
 final_three_columns,94ec6bf,final (flow timing; layout of 4fab2de),72239,12210,,237.330 x 158.220,61,59.1,0.0,142.9,0.0,15.2,,not run,1.37 (flow),1.74 (flow),,6.9,signoff_1.rst
 signoff_2,94ec6bf,sign-off (layout of 4fab2de),72239,12210,,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,174 (M4.S.2; 0 with the SRAM as a black box),0.96,2.41,,6.9,signoff_2.rst
 signoff_3,94ec6bf,sign-off PASS (layout of 4fab2de; GDS of 9889a6f),72239,12210,10603,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,0,0.96,2.41,,6.9,signoff_3.rst
+bump_plan,94ec6bf,sign-off power and ir (layout of 4fab2de; configuration of d551631),72239,12210,10603,237.330 x 158.220,,,,,,,,,0.926,1.236,,6.9,bump_plan.rst
+final_twice,94ec6bf,final (two fresh clones of 23db9bc; same DEF and netlist as 4fab2de),72239,12210,,237.330 x 158.220,61.3,59.1,0.0,142.9,0.0,15.2,,,,,2.88,6.9,release_1.rst
+kit_damage,94ec6bf,final at the raised RC (flow; layout of 23db9bc),72239,12210,,237.330 x 158.220,61.3,47.9,0.0,116.8,0.0,14.8,,,,,2.88,6.9,kit_damage.rst
+eco_round3,94ec6bf,ECO sign-off FAIL electrical (whole; ECO of 3cb1d1a on the layout of 23db9bc),,12210,10781,237.330 x 158.220,,9.9 (worst of all groups),0.0,,,14.7,,0,0.98,1.27,0,,eco.rst
+eco_round4,94ec6bf,ECO sign-off frozen electrical slack (ECO of 9b3f40e),74845,12210,,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,not run,,,0,7.3,eco.rst
