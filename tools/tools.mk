@@ -38,9 +38,9 @@ endef
 space := $(subst ,, )
 comma := ,
 
-# $(call simulate,FILE_LIST,TOP,LOG,SECONDS,THREADS): a four-state run from
-# an unknown start, with the cells' models and no timing. A run that fails or
-# takes longer than SECONDS shows the end of its log and fails.
+# $(call simulate,FILE_LIST,TOP,LOG,SECONDS,THREADS[,PLUSARGS]): a four-state
+# run from an unknown start, with the cells' models and no timing. A run that
+# fails or takes longer than SECONDS shows the end of its log and fails.
 define simulate
-timeout --kill-after=30 $(4) $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps --threads $(5) --build-threads $(5) > $(3) 2>&1 || { status=$$?; tail -12 $(3); if [ $$status -eq 124 ]; then echo "the simulation ran past $(4) s"; fi; echo "the simulator ended with $$status"; false; }
+timeout --kill-after=30 $(4) $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps --threads $(5) --build-threads $(5) $(6) > $(3) 2>&1 || { status=$$?; tail -12 $(3); if [ $$status -eq 124 ]; then echo "the simulation ran past $(4) s"; fi; echo "the simulator ended with $$status"; false; }
 endef
