@@ -119,7 +119,7 @@ scratch:
 # Continuous integration, the README's test command: the bench and mutants on
 # the RTL, the flow through placement with its checks, and the own checks seen
 # failing on their bad inputs
-CI_STEPS = function flow self-test
+CI_STEPS = function gates flow self-test
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -129,6 +129,7 @@ ci:
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+ci-gates: check-gate-clocks
 ci-self-test: test-check-floorplan test-kit-update test-own-checks
 
 include flow/backend.mk

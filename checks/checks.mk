@@ -193,3 +193,54 @@ test-check-eco-changes:
 
 test-check-eco-frozen:
 	@$(call test_eco,eco-frozen,eco_frozen_bad)
+
+# Clock gates: the harness watches every gated clock of the RTL through each
+# run of the bench, and fails a pulse in a cycle in which the specification
+# loads none of its registers. It reaches inside the design, which sign-off's
+# bench may not, so it runs here, in CI.
+GATE_DIR = $(CHECK_DIR)/gate_clocks
+GATE_RTL = $(RTL_FILES)
+GATE_BENCH = model/rce_ref.sv tb/rce_link_check.sv tb/rce_passthru_check.sv tb/rce_tb.sv tb/rce_gate_tb.sv
+GATE_SECONDS = 900
+GATE_RUNS_FILE = $(GATE_DIR)/runs.txt
+GATE_RUNS =
+.PHONY: check-gate-clocks test-check-gate-clocks test-bench-grant-drop
+check-gate-clocks: $(CELL_MODELS)
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	@$(call check_inputs,gate_clocks,$(GATE_RTL) $(GATE_BENCH))
+	@printf '%s\n' $(SIM_MODELS) $(GATE_RTL) $(GATE_BENCH) > $(GATE_DIR)/files.f
+	@if [ -n "$(GATE_RUNS)" ]; then printf '%s\n' $(GATE_RUNS) > $(GATE_RUNS_FILE); \
+	  else python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATE_RUNS_FILE); fi
+	@failed=0; runs=0; while read -r run; do \
+	  runs=$$((runs + 1)); log=$(GATE_DIR)/run_$$runs.log; \
+	  if $(call simulate,$(GATE_DIR)/files.f,rce_gate_tb,$$log,$(GATE_SECONDS),$(CHECK_THREADS),$$run +period_ns=1.25) \
+	    && grep -qx 'GATE PASS' $$log; then echo "$$run: GATE PASS"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m1 '^GATE SUMMARY' $$log)"; \
+	    grep '^GATE ERROR' $$log | sed 's/, edge [0-9]*:/:/' | sort | uniq -c | head -20; tail -3 $$log; fi; \
+	done < $(GATE_RUNS_FILE); \
+	if [ $$runs -eq 0 ]; then echo "RESULT gate_clocks FAIL no bench run listed"; exit 1; fi; \
+	if [ $$failed -eq 0 ]; then echo "RESULT gate_clocks PASS every gated clock as specified in $$runs bench runs"; \
+	else echo "RESULT gate_clocks FAIL $$failed of $$runs bench runs"; exit 1; fi
+
+# The two clock-gate survivors of the mutants, on a copy of the RTL
+test-check-gate-clocks: $(CELL_MODELS)
+	@rm -rf $(TEST_DIR)/gate_clock_bad && mkdir -p $(TEST_DIR)/gate_clock_bad
+	@cp -r rtl $(TEST_DIR)/gate_clock_bad/rtl
+	@cd $(TEST_DIR)/gate_clock_bad && for patch in $(CURDIR)/tests/cases/gate_clock_bad/*.patch; do patch -p1 --quiet < $$patch; done
+	@$(MAKE) --no-print-directory check-gate-clocks GATE_RUNS=+test=window GATE_DIR=$(TEST_DIR)/gate_clock_bad/run \
+	  GATE_RTL="$(addprefix $(TEST_DIR)/gate_clock_bad/,$(RTL_FILES))" > $(TEST_DIR)/gate_clock_bad.log 2>&1; status=$$?; \
+	  $(call expect_failure,clock-gate,$(TEST_DIR)/gate_clock_bad.log,tests/cases/gate_clock_bad/expected.txt)
+
+# The bench's closing check of every sender's credit edge, on a copy of the
+# RTL that drops the last grant
+test-bench-grant-drop: $(CELL_MODELS)
+	@rm -rf $(TEST_DIR)/grant_drop_bad && mkdir -p $(TEST_DIR)/grant_drop_bad
+	@cp -r rtl $(TEST_DIR)/grant_drop_bad/rtl
+	@cd $(TEST_DIR)/grant_drop_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/grant_drop_bad/last_grant_dropped.patch
+	@printf '%s\n' checks/fakeram_256x64.v $(CELL_MODELS) $(addprefix $(TEST_DIR)/grant_drop_bad/,$(RTL_FILES)) \
+	  model/rce_ref.sv tb/rce_link_check.sv tb/rce_passthru_check.sv tb/rce_tb.sv > $(TEST_DIR)/grant_drop_bad/files.f
+	@$(call simulate,$(TEST_DIR)/grant_drop_bad/files.f,rce_tb,$(TEST_DIR)/grant_drop_bad.log,$(GATE_SECONDS),$(CHECK_THREADS),+test=window +period_ns=1.25); \
+	  status=0; grep -qx 'BENCH FAIL' $(TEST_DIR)/grant_drop_bad.log && status=1; \
+	  $(call expect_failure,grant,$(TEST_DIR)/grant_drop_bad.log,tests/cases/grant_drop_bad/expected.txt)
+
+test-own-checks: test-check-gate-clocks test-bench-grant-drop

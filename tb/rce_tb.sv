@@ -87,6 +87,7 @@ module rce_tb;
     bit [127:0] data;
     bit         probe;
     bit         final_check;
+    bit         settled;
     longint     at;
   } header_item_t;
 
@@ -487,6 +488,35 @@ module rce_tb;
     end
   endfunction
 
+  // A request-to-send whose sender's credit edge cannot move: every grant has
+  // been taken and its limit or window is full. G is then known, so the new
+  // demand max(D, want) is exact even where the want saturates at 4,095, which
+  // the model leaves to the bench.
+  function automatic void settled_request(bit [127:0] d);
+    bit [10:0] s;
+    int demand;
+    int want;
+    int limit_space;
+    int window_space;
+    s = d[125:115];
+    demand = int'(16'(model.target[s] - model.credit[s]));
+    limit_space = 4 * (int'(model.limit[s]) + 1) - signed_diff(model.credit[s], model.consumed[s]);
+    window_space = 64 - signed_diff(model.credit[s], model.base[s]);
+    if (!model.enable || model.changing[s] || demand > 4095
+        || (demand > 0 && limit_space > 0 && window_space > 0))
+      fail($sformatf("settled request for sender %0d while its credit edge %04h may still move", s, model.credit[s]));
+    want = signed_diff(d[95:80], model.credit[s]);
+    if (want < 0)
+      want = 0;
+    if (want > 4095)
+      want = 4095;
+    model.touched[s] = 1'b1;
+    if (want <= demand)
+      model.owed[s]++;
+    else
+      model.target[s] = model.credit[s] + 16'(want);
+  endfunction
+
   // Descriptor accepted at this edge
   function automatic void take_header(header_item_t item, bit quiet);
     rce_response_t r;
@@ -506,7 +536,11 @@ module rce_tb;
       window_headers++;
     qb = quantum_bound();
     faults = model.stimulus_faults;
-    r = model.accept(item.data);
+    if (item.settled) begin
+      settled_request(item.data);
+      r.valid = 1'b0;
+    end else
+      r = model.accept(item.data);
     if (model.stimulus_faults != faults)
       fail({"bench stimulus the model cannot judge: ", model.last_fault});
     if (kind == TYPE_CONFIG && item.data[72]) begin
@@ -540,6 +574,7 @@ module rce_tb;
 
   // Core clock edge: sample, check, then drive
   bit probe_quiet;
+  bit quiet_stretch;
 
   initial begin
     hdr_valid = 1'b0;
@@ -653,6 +688,7 @@ module rce_tb;
           item.data = next_chunk_header();
           item.probe = 1'b0;
           item.final_check = 1'b0;
+          item.settled = 1'b0;
           item.at = 0;
           present = 1'b1;
         end
@@ -695,6 +731,7 @@ module rce_tb;
     item.data = d;
     item.probe = probe;
     item.final_check = final_check;
+    item.settled = 1'b0;
     item.at = 0;
     header_queue.push_back(item);
   endtask
@@ -712,6 +749,7 @@ module rce_tb;
     item.data = d;
     item.probe = 1'b0;
     item.final_check = 1'b0;
+    item.settled = 1'b0;
     item.at = trace_base + offset;
     header_queue.push_back(item);
   endtask
@@ -734,6 +772,17 @@ module rce_tb;
 
   task automatic request(int s, bit [15:0] edge_seq);
     send(rts_desc(11'(s), edge_seq, junk()));
+  endtask
+
+  task automatic settled_request_to(int s, bit [15:0] edge_seq);
+    header_item_t item;
+    item.data = rts_desc(11'(s), edge_seq, junk());
+    item.probe = 1'b0;
+    item.final_check = 1'b0;
+    item.settled = 1'b1;
+    item.at = 0;
+    header_queue.push_back(item);
+    wait_sent();
   endtask
 
   task automatic wait_sent(int limit = 20000);
@@ -782,6 +831,77 @@ module rce_tb;
       if (++n > limit)
         timeout("the engine to drain");
     end
+  endtask
+
+  // Nothing arrives and nothing is due after configuration, so no grant or
+  // response may appear while quiet_stretch is high
+  task automatic idle_stretch(int length = 32);
+    wait_responses();
+    cycles(16);
+    if (!engine_quiet())
+      fail("idle stretch begun with work outstanding");
+    step("idle stretch");
+    quiet_stretch = 1'b1;
+    repeat (length) begin
+      @(posedge core_clk);
+      if (hdr_valid || gnt_valid || ack_valid)
+        fail($sformatf("idle stretch: hdr_valid %b gnt_valid %b ack_valid %b", hdr_valid, gnt_valid, ack_valid));
+    end
+    quiet_stretch = 1'b0;
+  endtask
+
+  // Senders whose credit edge has not reached its request target and whose
+  // window (B + 64) and limit (C + 4(L + 1)) both still leave room
+  function automatic int senders_short(bit report);
+    int n;
+    n = 0;
+    for (int s = 0; s < SENDERS; s++) begin
+      int demand;
+      int limit_space;
+      int window_space;
+      demand = int'(16'(model.target[s] - model.credit[s]));
+      limit_space = 4 * (int'(model.limit[s]) + 1) - signed_diff(model.credit[s], model.consumed[s]);
+      window_space = 64 - signed_diff(model.credit[s], model.base[s]);
+      if (demand != 0 && limit_space > 0 && window_space > 0) begin
+        n++;
+        if (report)
+          fail($sformatf("sender %0d credit edge %04h short of its target %04h, B + 64 = %04h, C + 4(L + 1) = %04h",
+                         s, model.credit[s], model.target[s], model.base[s] + 16'd64,
+                         model.consumed[s] + 16'(4 * (int'(model.limit[s]) + 1))));
+      end
+    end
+    return n;
+  endfunction
+
+  // At the end of a run every sender's credit edge must reach its request
+  // target, or stop where its window or its limit leaves no room. Short limits
+  // and the largest quantum let every pending sender in soon. A sender still
+  // short when no grant has come for a full turn of the pending set fails: 8
+  // cycles for each sender with demand (its admission read and its write-back,
+  // one scheduler op at a time, about 6 cycles) and 400 for the limits to act.
+  task automatic check_credit_edges();
+    int short_of;
+    int waiting;
+    longint since;
+    step("credit edges of every sender");
+    write_reg(ADDR_QUANTUM, 64'd16);
+    write_reg(ADDR_IDLE_LIMIT, 64'd16);
+    write_reg(ADDR_RESIDENCY_LIMIT, 64'd64);
+    wait_sent();
+    gnt_hold_low = 1'b0;
+    gnt_ready_pct = 100;
+    since = cycle;
+    do begin
+      cycles(16);
+      short_of = senders_short(1'b0);
+      waiting = 0;
+      for (int s = 0; s < SENDERS; s++)
+        if (model.has_demand(s))
+          waiting++;
+    end while (short_of > 0 && cycle - ((last_grant > since) ? last_grant : since) < 400 + 8 * waiting);
+    short_of = senders_short(1'b1);
+    $display("rce_tb: cycle %0d: credit edges of %0d senders checked after %0d cycles, %0d short of where they must stand",
+             cycle, SENDERS, cycle - since, short_of);
   endtask
 
   // Read back the senders the test touched, after the drain; every stride-th of them
@@ -976,11 +1096,12 @@ module rce_tb;
   task automatic test_workload();
     int headers;
     int grants;
-    max_cycles = 20000;
+    max_cycles = 30000;
     power_on();
     write_reg(ADDR_QUANTUM, 64'd4);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd1024);
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     traffic_records = 4;
 
     // The grant link is held during set-up, so that no backlog of granted records
@@ -1003,11 +1124,13 @@ module rce_tb;
 
     cycles(600);
     step("measured window");
+    $display("FIGURE workload_window_from_ns %0d", int'($realtime / 1ns));
     window_open = 1'b1;
     bounded_latency = 1'b1;
     cycles(2000);
     window_open = 1'b0;
     bounded_latency = 1'b0;
+    $display("FIGURE workload_window_to_ns %0d", int'($realtime / 1ns));
     headers = (window_headers * 1000) / window_cycles;
     grants = (window_grants * 1000) / window_cycles;
     $display("FIGURE headers_per_kcycle %0d", headers);
@@ -1042,6 +1165,7 @@ module rce_tb;
     single_sender = s;
     power_on();
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     write_state(s, 4'd15, 12'd0, 16'd0, 16'd0, 16'd0);
     traffic_records = 16;
     traffic_on[s] = 1'b1;
@@ -1161,6 +1285,7 @@ module rce_tb;
     read_expect(ADDR_RESIDENCY_LIMIT, 64'd4096, "RESIDENCY_LIMIT after reset");
     read_expect(ADDR_BAD_DESC_COUNT, 64'd0, "BAD_DESC_COUNT after reset");
     read_expect(ADDR_DISABLED_DROP_COUNT, 64'd0, "DISABLED_DROP_COUNT after reset");
+    idle_stretch();
 
     step("senders with large sequence numbers");
     start_old_senders(40, 40000);
@@ -1508,6 +1633,7 @@ module rce_tb;
     write_reg(ADDR_CTRL, 64'd1);
     write_reg(ADDR_IDLE_LIMIT, 64'd64);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd512);
+    idle_stretch();
     model_traces();
 
     s0 = 9;
@@ -1553,7 +1679,11 @@ module rce_tb;
       int s;
       int n;
       for (int repeat_edge = 0; repeat_edge < 2; repeat_edge++) begin
+        // The random ops above may have left a sender of this range with
+        // demand, which a write of its state word would race
         s = spread(600, 2 * d + repeat_edge);
+        while (model.has_demand(s))
+          s = (s + 1) % SENDERS;
         write_state(s, 4'd15, 12'd0, 16'd0, 16'd0, 16'd0);
         wait_sent();
         cycles(20);
@@ -1656,6 +1786,7 @@ module rce_tb;
     write_reg(ADDR_IDLE_LIMIT, 64'd64);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd512);
     write_reg(ADDR_QUANTUM, 64'd16);
+    idle_stretch();
 
     step("read-only counters");
     write_reg(ADDR_BAD_DESC_COUNT, 64'h55);
@@ -1825,6 +1956,7 @@ module rce_tb;
     max_cycles = 12000;
     power_on();
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     junk_reserved = 1'b1;
     keep_acks = 1'b1;
 
@@ -1889,6 +2021,56 @@ module rce_tb;
     read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd0, 16'd832, 16'd832, 16'd832), "sender after the recovery");
     traffic_on[s] = 1'b0;
     lossy_sender = -1;
+
+    // A request 5,000 records ahead gives the saturated demand 4,095. The
+    // repeats come while the window and the limit are full, so each is judged
+    // against the credit edge already granted: first it raises D back to 4,095,
+    // then it adds nothing and is answered by a size-0 grant.
+    step("demand saturation");
+    s = 320;
+    write_state(s, 4'd15, 12'd0, 16'd1000, 16'd1000, 16'd1000);
+    wait_sent();
+    begin
+      longint t1;
+      t1 = cycle;
+      request(s, 16'd6000);
+      cycles(60);
+      expect_grants(s, t1, 16'd1000, 64, 64, 0, 0, "request 5,000 ahead of the credit edge");
+      read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd4031, 16'd1064, 16'd1000, 16'd1000),
+                  "saturated demand after the window filled");
+      t1 = cycle;
+      settled_request_to(s, 16'd6000);
+      cycles(40);
+      expect_grants(s, t1, 16'd1064, 0, 0, 0, 0, "repeat 4,936 ahead of the credit edge");
+      read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd4095, 16'd1064, 16'd1000, 16'd1000),
+                  "repeat raises the demand to 4,095");
+      t1 = cycle;
+      settled_request_to(s, 16'd6000);
+      cycles(40);
+      expect_grants(s, t1, 16'd1064, 0, 0, 1, 1, "repeat at the saturated demand");
+      read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd4095, 16'd1064, 16'd1000, 16'd1000),
+                  "repeat at the saturated demand leaves it");
+
+      // The data of the first 64 records frees the window for 64 more
+      t1 = cycle;
+      for (int i = 0; i < 4; i++)
+        send(data_desc(11'(s), 16'(i + 1), 16'd1000 + 16'(16 * i), 5'd16, junk()));
+      cycles(80);
+      expect_grants(s, t1, 16'd1064, 64, 64, 0, 0, "grants after the data");
+      read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd4031, 16'd1128, 16'd1064, 16'd1064),
+                  "saturated demand after the second window");
+
+      // 4,096 ahead saturates; 32,767 ahead saturates and adds nothing; 32,768
+      // ahead is behind by the sign of the difference and adds nothing
+      t1 = cycle;
+      settled_request_to(s, 16'd1128 + 16'd4096);
+      settled_request_to(s, 16'd1128 + 16'd32767);
+      settled_request_to(s, 16'd1128 + 16'd32768);
+      cycles(40);
+      expect_grants(s, t1, 16'd1128, 0, 0, 2, 2, "requests 4,096, 32,767 and 32,768 ahead");
+      read_expect(ADDR_STATE + 16'(s), state_word(4'd15, 12'd4095, 16'd1128, 16'd1064, 16'd1064),
+                  "demand after requests at the ends of the range");
+    end
 
     step("duplicates and window edges");
     s = 301;
@@ -1997,6 +2179,7 @@ module rce_tb;
     write_reg(ADDR_IDLE_LIMIT, 64'd64);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd256);
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     traffic_records = 8;
     for (int i = 0; i < 96; i++) begin
       int s;
@@ -2215,6 +2398,7 @@ module rce_tb;
     write_reg(ADDR_IDLE_LIMIT, 64'hffff);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'hffff);
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
 
     step("silent senders fill the active set");
     clear_wait_marks();
@@ -2346,6 +2530,7 @@ module rce_tb;
     max_cycles = 8000;
     power_on();
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     background_stop = 1'b0;
     fork
       begin
@@ -2400,6 +2585,7 @@ module rce_tb;
     write_reg(ADDR_IDLE_LIMIT, 64'd48);
     write_reg(ADDR_RESIDENCY_LIMIT, 64'd200);
     write_reg(ADDR_CTRL, 64'd1);
+    idle_stretch();
     traffic_records = 16;
     for (int i = 0; i < 128; i++) begin
       bit [15:0] b;
@@ -2536,12 +2722,14 @@ module rce_tb;
     final_checks = 0;
     keep_acks = 1'b0;
     probe_quiet = 1'b0;
+    quiet_stretch = 1'b0;
     current_directed = 1'b0;
     single_sender = -1;
     background_stop = 1'b0;
     header_current.data = '0;
     header_current.probe = 1'b0;
     header_current.final_check = 1'b0;
+    header_current.settled = 1'b0;
     header_current.at = 0;
     lossy_sender = -1;
     lossy_armed = 1'b0;
@@ -2585,6 +2773,7 @@ module rce_tb;
       "random":       test_random();
       default:        fail({"unknown test ", test_name});
     endcase
+    check_credit_edges();
     finish_bench();
   end
 
