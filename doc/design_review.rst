@@ -188,3 +188,93 @@ run by its record in runs/.
        the retirement is decided there and cancelled if demand came back, and
        the entry is not picked from the rise of ``sop_valid``.
      - pipeline model; bench run ``hazards`` (the model's two traces)
+
+Review of the landed work
+-------------------------
+
+A later reading of the signed-off block, its records and its bench found the
+faults below. Each row names the change and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The ECO must keep the grid, and sign-off read 2.41 % drop on VSS
+       against 2.5 %. The two nets' 50 um bump arrays, each centred on the
+       die and one shifted by half a pitch, gave VDD 20 bumps and VSS 12, none
+       within 43 um of the west and east edges, where the pass-through stages
+       switch.
+     - high
+     - One 25 um lattice of sites centred on the die with an even count of
+       columns and rows, the nets on alternate sites, 15 bumps each. The grid
+       is unchanged.
+     - runs/bump_plan.rst (sign-off ir 0.926 % and 1.236 %); the ECO's
+       sign-off ir
+   * - The signed-off run combined the layout of one commit, the GDS of
+       another and the configuration of a third, and ``make signoff`` had not
+       run from a clean checkout.
+     - medium
+     - ``make signoff`` builds both databases and runs both sign-offs and the
+       own checks; it was run from a fresh clone at one commit, and two
+       builds at one commit gave the same DEF, netlist and database. The GDS
+       is now written without dates.
+     - runs/release_1.rst
+   * - DRC and LVS passed with the SRAM drawn as an outline, and the README
+       did not say what the deck did not see.
+     - medium
+     - The README and the integration notes say so. All 174 M4.S.2 markers of
+       ``signoff_2`` lay between an SRAM pin and that SRAM's own supply
+       stripe, with the block's wire flush on the pin's edge; none lay
+       against a block wire alone.
+     - runs/drc_markers.rst
+   * - The assertions of the grant scheduler and grant output fired at the
+       first clock edge of a simulation from a random start, before the
+       reset had reached the logic. The active entry, pending set and write
+       buffer had the same fault.
+     - low
+     - Every assertion of the RTL waits for its module's synchronized reset
+       to have been seen once and released. The synthesized netlist is
+       byte-identical, and the equivalence checker proves old and new equal
+       both ways.
+     - bench runs from eight random starts; the faults in
+       tests/cases/assert_bad
+   * - Four mutants survived and were called unobservable, two of them on
+       clock-gate enables: the tracker's C4 gate stuck on (95), and an active
+       entry's residency gate on the inverted clock (10). Both are observable
+       at the gated clock.
+     - medium
+     - A harness watches every gated clock through each bench run and fails
+       a pulse outside the cycles in which the specification loads its
+       registers, in an idle stretch, or while the clock is low. It reaches
+       inside the design, so it runs in CI, not in sign-off's mutant runs,
+       where both still survive. Survivors 23 (admission before write-backs,
+       an order the specification leaves free) and 99 (a queue slot's reset
+       value that is never read before it is written) stay, since no port can
+       show them.
+     - ``make check-gate-clocks`` (CI); tests/cases/gate_clock_bad
+   * - Demand saturating at 4,095 was not exercised.
+     - medium
+     - The window run requests 5,000 records ahead of the credit edge, then
+       repeats, and requests 4,096, 32,767 and 32,768 ahead after data frees
+       the window, and checks a demand of 4,095 and one size-0 grant for each
+       repeat.
+     - bench run ``window``
+   * - The bench caught an engine that grants less than it should only by
+       liveness checks and bounded waits.
+     - medium
+     - At the end of every run each sender's credit edge must stand at its
+       request edge, base plus 64 or the consumed edge plus 4 (L + 1),
+       whichever binds. A mutant that drops the last grant fails 7 of the 11
+       runs.
+     - every bench run; tests/cases/grant_drop_bad (``make test-own-checks``)
+   * - The README's picture showed only metal, so the floorplan could not be
+       seen.
+     - low
+     - ``make doc-image`` draws the floorplan (macro band, units in colours,
+       the two pass-through stages, the corridor) as the small picture and
+       keeps the routed picture beside it.
+     - doc/layout.png, doc/layout_routed.png

@@ -157,37 +157,45 @@ two at the east end.
 Clocks and port budgets
 -----------------------
 
+``core_clk`` runs at 1.25 ns in functional mode and ``dp_clk`` at 1.00 ns,
+asynchronous to it; both shift at 10 ns. Nothing crosses between the two
+clocks inside the block.
+
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Functional
-     - Scan shift
+   * - Clock, database
      - Insertion delay, SS
      - Insertion delay, TT
      - Insertion delay, FF
      - Skew at the port registers, SS
-   * - ``core_clk``
-     - 1.25 ns
-     - 10 ns
+   * - ``core_clk``, release
      - 359.8 ps
      - 259.1 ps
      - 202.1 ps
      - 17.1 ps (444 registers)
-   * - ``dp_clk``
-     - 1.00 ns, asynchronous to ``core_clk``
-     - 10 ns
+   * - ``core_clk``, ECO
+     - 366.8 ps
+     - 264.0 ps
+     - 205.8 ps
+     - 18.1 ps
+   * - ``dp_clk``, release
      - 307.1 ps
      - 224.1 ps
      - 176.1 ps
      - 4.5 ps (1,152 registers)
+   * - ``dp_clk``, ECO
+     - 316.4 ps
+     - 231.0 ps
+     - 181.5 ps
+     - 4.8 ps
 
 The insertion delay is the mean clock arrival at the block's registers from
 the clock pin, and the skew is the spread of the port registers about it,
-both from sign-off's timing of the extracted release database (``signoff_3``,
-whose layout ``make final`` rebuilds byte for byte). The ECO changes no clock
-tree cell, and sign-off's frozen check holds the tree to the release's.
-Nothing crosses between the two clocks inside the block.
+both from sign-off's timing of the extracted databases in run ``release_1``.
+The ECO changes no clock tree cell or wire (sign-off's frozen check), and its
+delays are longer only because its parasitics carry the kit update's 8 % of
+wire capacitance. A chip built with the update balances against the ECO's.
 
 Every port budget is the time that the chip may use outside the block, and it
 counts from the block's mean register arrival, not from the clock pin. A
@@ -379,18 +387,19 @@ Drop
 
 Sign-off's static drop from the feed points to the cell pins, at the typical
 corner on the workload's power, is 0.926 % (6.48 mV) on VDD and 1.236 %
-(8.65 mV) on VSS for the release database (runs/bump_plan.rst, on the layout
-that ``make final`` rebuilds). The kit-update ECO adds cells and 8 % of wire
-capacitance on the same grid; the flow's drop stage estimated 0.99 % and
-1.27 % for it before the ECO's sign-off, and the ECO's sign-off gives the
-figure in the README. Both rest on the SRAM's typical-only Liberty and are
+(8.65 mV) on VSS for the release database, and 0.979 % and 1.270 % for the
+ECO database at the raised capacitance (run ``release_1``). The flow's drop
+stage had estimated 0.99 % and 1.27 % for the ECO (runs/bump_plan.rst).
+Taken over the workload's measured window instead of the whole run, the
+figures are 0.934 % and 1.241 %, and 0.988 % and 1.276 % (``release_1b``). Both rest on the SRAM's typical-only Liberty and are
 estimates. Drops in a hierarchy add, so these are the block's share of the
 chip's 2.5 % per rail, and everything above the feed points (package, bumps
 and chip metal) comes on top. If the cells are to see no more than 2.5 % in
 all, the chip has about 1.2 % left above the block's feed points on each rail.
 
-Sign-off's workload power is 54.3 mW at the typical corner, 36.7 mW of it in
-the 16 macros. The macros' figure comes from their Liberty with ungated
+Sign-off's workload power at the typical corner is 54.3 mW for the release
+database and 54.8 mW for the ECO, 36.7 mW of it in the 16 macros, and 56.5 and
+57.1 mW over the measured window. The macros' figure comes from their Liberty with ungated
 clocks, about 2.3 mW each, which covers the specification's 2.0 mW per macro.
 
 SRAM
@@ -428,8 +437,27 @@ gate of the same name in the same place, fed by a new two- or three-input
 gate, repaired hold behind them at the raised capacitance, and routed only the
 nets on the changed cells. Ports, pins and their order, the outline, the
 macros, the rows, the clock tree, the power grid and the place of every cell
-that it kept are as in the release database. The README gives the counts of
-changed cells and the timing before and after.
+that it kept are as in the release database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Count
+   * - Banned cells replaced in place by a three-input gate
+     - 2,233 (AND4 1,239, AND5 544, OR5 235, OR4 215)
+   * - Feeder gates added
+     - 2,233
+   * - Hold buffers added
+     - 369
+   * - Slew: faster flavour of a driver, buffers added
+     - 5, 4
+   * - Standard cells changed, share of the release's 72,239
+     - 4,844, 6.71 %; none moved
+   * - Setup, worst, before and after (sign-off)
+     - +20.4 ps at the kit's RC, +9.8 ps at the raised RC
+   * - Hold, worst, before and after (sign-off)
+     - +14.8 ps, +14.9 ps
 
 Timing views and corners
 ------------------------

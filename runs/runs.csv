@@ -18,3 +18,5 @@ final_twice,94ec6bf,final (two fresh clones of 23db9bc; same DEF and netlist as 
 kit_damage,94ec6bf,final at the raised RC (flow; layout of 23db9bc),72239,12210,,237.330 x 158.220,61.3,47.9,0.0,116.8,0.0,14.8,,,,,2.88,6.9,kit_damage.rst
 eco_round3,94ec6bf,ECO sign-off FAIL electrical (whole; ECO of 3cb1d1a on the layout of 23db9bc),,12210,10781,237.330 x 158.220,,9.9 (worst of all groups),0.0,,,14.7,,0,0.98,1.27,0,,eco.rst
 eco_round4,94ec6bf,ECO sign-off frozen electrical slack (ECO of 9b3f40e),74845,12210,,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,not run,,,0,7.3,eco.rst
+release_1/rce,bfb59da (netlist of 94ec6bf),sign-off PASS --release (make signoff at e3a5122),72239,12210,10603,237.330 x 158.220,61.3,20.4 (worst of all groups),0.0,,,14.8,,0,0.926,1.236,2.88,6.9,release_1.rst
+release_1/rce_eco,bfb59da (netlist of 94ec6bf),ECO sign-off PASS --release at the raised RC (make signoff at e3a5122),74845,12210,10782,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,0,0.979,1.270,0,7.3,release_1.rst

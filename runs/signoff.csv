@@ -3,6 +3,8 @@ rce,bench_grants_per_kcycle,1000
 rce,bench_headers_per_kcycle,999
 rce,bench_single_headers_per_kcycle,440
 rce,bench_single_loop_cycles_x10,91
+rce,bench_workload_window_from_ns,10108
+rce,bench_workload_window_to_ns,12608
 rce,cell_area_um2,10602.8
 rce,core_area_um2,35860.2
 rce,die_area_um2,37550.4
@@ -11,7 +13,7 @@ rce,exceptions,6
 rce,hold_slack_ns,0.01484
 rce,max_delays_ns,2.25
 rce,period_ns,1.25
-rce,power_mw,54.296
+rce,power_mw,56.4835
 rce,setup_slack_ns,0.020361
 rce,synth_cells,51754
 rce,timed_endpoints,53358
@@ -20,6 +22,8 @@ rce_eco,bench_grants_per_kcycle,1000
 rce_eco,bench_headers_per_kcycle,999
 rce_eco,bench_single_headers_per_kcycle,440
 rce_eco,bench_single_loop_cycles_x10,91
+rce_eco,bench_workload_window_from_ns,10108
+rce_eco,bench_workload_window_to_ns,12608
 rce_eco,cell_area_um2,10781.1
 rce_eco,core_area_um2,35860.2
 rce_eco,die_area_um2,37550.4
@@ -28,7 +32,7 @@ rce_eco,exceptions,6
 rce_eco,hold_slack_ns,0.014708
 rce_eco,max_delays_ns,2.25
 rce_eco,period_ns,1.25
-rce_eco,power_mw,54.8436
+rce_eco,power_mw,57.091
 rce_eco,setup_slack_ns,0.009873
 rce_eco,synth_cells,51754
 rce_eco,timed_endpoints,53358
