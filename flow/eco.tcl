@@ -116,64 +116,66 @@ puts $report "replaced $replaced"
 puts $report "feeders_added $replaced"
 global_connect
 
-# Only the new cells move: every other cell is locked while the placement is
-# made legal. A replaced cell is narrower than the banned one and keeps its
-# place.
-proc legalize_new_cells {keep} {
+# Runs body with the named cells locked in place, and frees them after
+proc with_cells_locked {names body} {
     set locked {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    foreach name $names {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked $name
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    uplevel 1 $body
+    foreach name $locked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
-set keep {}
-foreach name $start_insts {
-    dict set keep $name 1
-}
-foreach name $new_insts {
-    dict unset keep $name
-}
-legalize_new_cells $keep
 
-# The nets on a changed cell are routed again
-foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Only the new cells move: every other cell is locked while the placement is
+# made legal. The nets on changed cells lose their wires and are routed again,
+# which closes the session of incremental global routing.
+proc place_and_route_new_cells {new_cells nets} {
+    set new {}
+    foreach name $new_cells {
+        dict set new $name 1
     }
+    set others [lmap inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $new $name]} continue
+        set name
+    }]
+    with_cells_locked $others {
+        detailed_placement
+    }
+    foreach name $nets {
+        set net [$::block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    set_thread_count $::env(THREADS)
 }
-global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set_thread_count $::env(THREADS)
+
+# A replaced cell is narrower than the banned one and keeps its place
+place_and_route_new_cells $new_insts [dict keys $touched_nets]
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_scene_timing $stage_dir/timing_replaced.txt
 
 # Setup, hold, slew and load at the raised capacitance, in the router's own
 # rounds of repair on extracted wires. The cells of the release database stay
 # locked, so that a resized cell makes no room by pushing its neighbours.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
-}
-set_thread_count $::env(ROUTE_THREADS)
-layout_repair_routed $::env(ECO_REPAIR_ROUNDS) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
-    $::env(EXTRACTION_RULES) $::env(ECO_LIMIT_MARGIN) $::env(ROUTE_ITERATIONS)
-set_thread_count $::env(THREADS)
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
+with_cells_locked $start_insts {
+    set_thread_count $::env(ROUTE_THREADS)
+    layout_repair_routed $::env(ECO_REPAIR_ROUNDS) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
+        $::env(EXTRACTION_RULES) $::env(ECO_LIMIT_MARGIN) $::env(ROUTE_ITERATIONS)
+    set_thread_count $::env(THREADS)
 }
 
 # A cell pin that the repair leaves within ECO_LIMIT_MARGIN percent of the
@@ -253,24 +255,7 @@ for {set round 0} {$round < 3} {incr round} {
         dict set touched [[[$buffer findITerm Y] getNet] getName] 1
         incr buffered
     }
-    set keep {}
-    foreach inst [$block getInsts] {
-        dict set keep [$inst getName] 1
-    }
-    foreach name $new_buffers {
-        dict unset keep $name
-    }
-    legalize_new_cells $keep
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    set_thread_count $::env(THREADS)
+    place_and_route_new_cells $new_buffers [dict keys $touched]
 }
 puts $report "flavour_swaps_for_slew $swapped"
 puts $report "buffers_for_slew $buffered"
