@@ -200,7 +200,8 @@ test-check-eco-frozen:
 # bench may not, so it runs here, in CI.
 GATE_DIR = $(CHECK_DIR)/gate_clocks
 GATE_RTL = $(RTL_FILES)
-GATE_BENCH = model/rce_ref.sv tb/rce_link_check.sv tb/rce_passthru_check.sv tb/rce_tb.sv tb/rce_gate_tb.sv
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATE_BENCH = $(BENCH_FILES) tb/rce_gate_tb.sv
 GATE_SECONDS = 900
 GATE_RUNS_FILE = $(GATE_DIR)/runs.txt
 GATE_RUNS =
@@ -237,8 +238,8 @@ test-bench-grant-drop: $(CELL_MODELS)
 	@rm -rf $(TEST_DIR)/grant_drop_bad && mkdir -p $(TEST_DIR)/grant_drop_bad
 	@cp -r rtl $(TEST_DIR)/grant_drop_bad/rtl
 	@cd $(TEST_DIR)/grant_drop_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/grant_drop_bad/last_grant_dropped.patch
-	@printf '%s\n' checks/fakeram_256x64.v $(CELL_MODELS) $(addprefix $(TEST_DIR)/grant_drop_bad/,$(RTL_FILES)) \
-	  model/rce_ref.sv tb/rce_link_check.sv tb/rce_passthru_check.sv tb/rce_tb.sv > $(TEST_DIR)/grant_drop_bad/files.f
+	@printf '%s\n' $(SIM_MODELS) $(addprefix $(TEST_DIR)/grant_drop_bad/,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(TEST_DIR)/grant_drop_bad/files.f
 	@$(call simulate,$(TEST_DIR)/grant_drop_bad/files.f,rce_tb,$(TEST_DIR)/grant_drop_bad.log,$(GATE_SECONDS),$(CHECK_THREADS),+test=window +period_ns=1.25); \
 	  status=0; grep -qx 'BENCH FAIL' $(TEST_DIR)/grant_drop_bad.log && status=1; \
 	  $(call expect_failure,grant,$(TEST_DIR)/grant_drop_bad.log,tests/cases/grant_drop_bad/expected.txt)
