@@ -7,7 +7,19 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
-set_dont_use $::env(DONT_USE_CELLS)
+
+# On the updated kit its banned masters join the list, which is given once
+set dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(BANNED_CELLS)]} {
+    set in [open $::env(BANNED_CELLS)]
+    foreach line [split [read $in] \n] {
+        if {[llength $line]} {
+            lappend dont_use [lindex $line 0]
+        }
+    }
+    close $in
+}
+set_dont_use $dont_use
 
 # Registers stay as written so that the reset and scan checks can follow them
 set_register_policy keep
