@@ -84,7 +84,7 @@ foreach net {VDD VSS} parity {0 1} {
         puts $out [format "%.3f,%.3f,%.3f,%.3f" {*}$point [expr {$x2 - $x1}] $volts($net)]
     }
     close $out
-    puts $sources "sources.$net = \[[join [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }] {, }]\]"
+    puts $sources "power.sources.$net = \[[join [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }] {, }]\]"
 
     tee -variable text [list analyze_power_grid -net $net -vsrc $file -voltage_file $stage_dir/$net.voltage.csv]
     if {![regexp {Worstcase IR drop: ([-0-9.e]+) V} $text -> drop]} {
