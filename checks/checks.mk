@@ -145,7 +145,8 @@ test-check-full-scan:
 ECO_RELEASE_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
 ECO_DEF ?= $(FLOW_DIR)/eco/final/$(DESIGN).def
 ECO_NETLIST ?= $(FLOW_DIR)/eco/final/$(DESIGN).v
-ECO_BANNED ?= $(FLOW_DIR)/kit_update/banned_cells.txt
+ECO_BANNED ?= $(KIT_BANNED)
+ECO_NAME = ECO
 ECO_CHANGE_MAX_PCT = 15
 ECO_CHECKS = eco-banned eco-changes eco-frozen
 eco_pair = --release $(ECO_RELEASE_DEF) --eco $(ECO_DEF)
@@ -156,7 +157,7 @@ eco_pair = --release $(ECO_RELEASE_DEF) --eco $(ECO_DEF)
 check-eco-banned:
 	@$(call check_inputs,eco_banned,$(ECO_BANNED) $(ECO_RELEASE_DEF) $(ECO_DEF) $(ECO_NETLIST))
 	@$(call script,eco_banned,python3 checks/eco_targets.py banned --banned $(ECO_BANNED) $(eco_pair) \
-	  --netlist $(ECO_NETLIST))
+	  --netlist $(ECO_NETLIST) --name $(ECO_NAME))
 
 # Share of standard cells added, removed, re-mastered or moved
 check-eco-changes:

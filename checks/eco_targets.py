@@ -107,14 +107,14 @@ def banned(args):
     for master in sorted(set(found) | set(in_netlist), key=lambda m: (-len(found[m]), -in_netlist[m], m)):
         names = sorted(found[master])
         shown = f" ({', '.join(names[:3])}{', ...' if len(names) > 3 else ''})" if names else ""
-        print(f"FAIL {master}: {len(names)} in the ECO database{shown}, {in_netlist[master]} in its netlist")
+        print(f"FAIL {master}: {len(names)} in the {args.name} database{shown}, {in_netlist[master]} in its netlist")
     count = sum(len(names) for names in found.values())
     total = sum(in_netlist.values())
     if count or total:
-        print(f"RESULT eco_banned FAIL {count} banned instances in the ECO database and {total} in its netlist "
+        print(f"RESULT eco_banned FAIL {count} banned instances in the {args.name} database and {total} in its netlist "
               f"({len(masters)} banned masters, {before} banned instances in the release database)")
         sys.exit(1)
-    print(f"RESULT eco_banned PASS no banned instance among {len(eco.components)} components of the ECO database "
+    print(f"RESULT eco_banned PASS no banned instance among {len(eco.components)} components of the {args.name} database "
           f"and {len(design.instances)} instances of its netlist ({len(masters)} banned masters, "
           f"{before} banned instances in the release database)")
 
@@ -335,6 +335,7 @@ def main():
     check = commands.add_parser("banned", help="no instance of a banned cell in the ECO database")
     check.add_argument("--banned", required=True, help="list of banned masters, one a line")
     check.add_argument("--netlist", required=True, help="the ECO database's netlist")
+    check.add_argument("--name", default="ECO", help="what the messages call the database judged")
     check.set_defaults(run=banned)
     check = commands.add_parser("changes", help="share of standard cells changed by the ECO")
     check.add_argument("--limit-pct", type=float, required=True)

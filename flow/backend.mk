@@ -50,7 +50,7 @@ export M9_RESISTANCE = 8.9e-3
 # Router settings beyond OpenROAD's commands
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
-BACKEND_COMMON = flow/scenes.tcl flow/passthru.tcl flow/backend.mk constraints/shift.sdc $(LAYOUT_HOOKS)
+BACKEND_COMMON = flow/scenes.tcl flow/passthru.tcl flow/backend.mk $(SHIFT_SDC) $(LAYOUT_HOOKS)
 
 .PHONY: cts repair_timing global_route detail_route final image-final
 

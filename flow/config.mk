@@ -4,6 +4,12 @@ export DESIGN = rce
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS = 8
 
+# Speed grade. Release 1.0 is built with GRADE empty; GRADE=900 builds the
+# 900 MHz grade in a folder of its own, with the updated kit from synthesis on.
+GRADE =
+export FUNC_SDC = constraints/func$(if $(GRADE),_$(GRADE)).sdc
+export SHIFT_SDC = constraints/shift$(if $(GRADE),_$(GRADE)).sdc
+
 # Views at the slow corner (SS, 0.63 V, 100 C). RVT comes first, so the units
 # come from it, and the macro comes last.
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -23,8 +29,14 @@ export MACRO_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 
 # Wire RC: the estimates and the extraction rules of the kit. The kit-update
 # ECO points both at its derived copies.
+ifeq ($(GRADE),)
 export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+else
+export RC_SCRIPT = $(KIT_RC_SCRIPT)
+export EXTRACTION_RULES = $(KIT_RULES)
+export BANNED_CELLS = $(KIT_BANNED)
+endif
 
 # Synthesis. Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop)
 # and latches are barred, so that every flop can be swapped to a scan flop in
@@ -32,7 +44,7 @@ export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # the kit's own.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
-export SYNTH_SDC = constraints/func.sdc
+export SYNTH_SDC = $(FUNC_SDC)
 export SLVT_MAX_PCT = 32
 
 # Macros are found by master, their role and bank by instance name
@@ -44,6 +56,9 @@ export FLOP_MASTER_REGEX = ^(DFF|SDF)
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 53
+ifneq ($(GRADE),)
+export DIE_SIZE = 237.33 158.22
+endif
 export PLACED_UTILIZATION_MAX = 70
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 2.16
@@ -78,4 +93,13 @@ export INPUT_ACTIVITY = 0.1
 # Placement
 export PLACE_DENSITY = 0.6
 export PLACE_SEED = 1
+
+# Spare cells, in the grade only: each group a tie cell and the masters below
+# with their counts, the groups spread over each unit's registers west to east
+ifneq ($(GRADE),)
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 \
+  AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+export SPARE_GROUPS = u_grant_sched:4 u_sender_state:2 u_tracker:2 u_intake:1 u_ack_builder:1 u_passthru:2
+endif
 export SETUP_MARGIN = 0

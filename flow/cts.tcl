@@ -124,8 +124,21 @@ foreach inst [design_macros] {
             lappend near [list $net $arrival $distance]
         }
     }
+    # Where the placer left no register near the pin, the nearest nets serve,
+    # within the reach beyond the nearest one, and the log says so
     if {![llength $near]} {
-        error "no net of the core_clk tree within CTS_MACRO_REACH of [$inst getName]"
+        set nearest [lindex [lsort -real [lmap candidate $candidates {
+            lassign $candidate net arrival x y
+            expr {abs($x - $px) + abs($y - $py)}
+        }]] 0]
+        puts "sram clock: no core_clk net within CTS_MACRO_REACH of [$inst getName], the nearest [format %.1f [um $nearest]] um away"
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$distance <= $nearest + $reach} {
+                lappend near [list $net $arrival $distance]
+            }
+        }
     }
     lassign [lindex [lsort -real -index 2 $near] 0] first first_arrival
 

@@ -34,6 +34,13 @@ set core_height [expr {round(($die_height - 2 * $margin) / (2 * $row_height)) * 
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
+
+# A speed grade takes the released die, so that the chip takes it in the same place
+if {[info exists ::env(DIE_SIZE)]} {
+    lassign $::env(DIE_SIZE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -2,29 +2,43 @@
 # derived from the installed kit, and the final database timed under both the
 # kit's RC and the raised one. Included by the Makefile after flow/backend.mk.
 
-KIT_DIR = $(FLOW_DIR)/kit_update
+# The derived files serve every grade, so they lie in the release's folder and
+# carry stamps of their own; the counts and timings lie with each grade
+KIT_DIR = build/flow/kit_update
+KIT_HASH_DIR = build/flow/hash
+KIT_COUNT_DIR = $(FLOW_DIR)/kit_update
 KIT_OWN_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_OWN_RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 KIT_RULES = $(KIT_DIR)/rc/rcx_patterns.rules
 KIT_RC_SCRIPT = $(KIT_DIR)/rc/setRC.tcl
 KIT_BANNED = $(KIT_DIR)/banned_cells.txt
 
-.PHONY: kit-update kit-damage test-kit-update
+.PHONY: kit-update kit-files kit-damage test-kit-update
 
 # Banned cells by family, and copies of the RC files with every routing
 # layer's capacitance raised, read back against the kit's. They are made from
 # the kit's own files even where RC_SCRIPT and EXTRACTION_RULES point at the
 # copies, so that the capacitance is never raised twice.
+ifneq ($(KIT_HASH_DIR),$(HASH_DIR))
+$(KIT_HASH_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+endif
 $(KIT_BANNED) $(KIT_DIR)/banned_families.txt $(KIT_RULES) $(KIT_RC_SCRIPT) &: \
-  $(call stamps,flow/kit_update.py flow/config.mk)
+  $(patsubst %,$(KIT_HASH_DIR)/%.md5,flow/kit_update.py flow/config.mk)
 	@mkdir -p $(KIT_DIR)
 	python3 flow/kit_update.py derive --out $(KIT_DIR) --rules $(KIT_OWN_RULES) --layer-rc $(KIT_OWN_RC_SCRIPT)
 
+kit-files: $(KIT_BANNED) $(KIT_DIR)/banned_families.txt $(KIT_RULES) $(KIT_RC_SCRIPT)
+
 # Banned instances of the synthesized and the final netlists
-kit-update: $(KIT_DIR)/synth.txt
-$(KIT_DIR)/synth.txt: $(NETLIST) $(call stamps,$(KIT_BANNED))
+kit-update: $(KIT_COUNT_DIR)/synth.txt
+$(KIT_COUNT_DIR)/synth.txt: $(NETLIST) $(call stamps,$(KIT_BANNED))
+	@mkdir -p $(@D)
 	python3 flow/kit_update.py count --netlist $(NETLIST) --banned $(KIT_BANNED) --report $@
-$(KIT_DIR)/final.txt: $(FLOW_DIR)/final/$(DESIGN).v $(call stamps,$(KIT_BANNED))
+$(KIT_COUNT_DIR)/final.txt: $(FLOW_DIR)/final/$(DESIGN).v $(call stamps,$(KIT_BANNED))
+	@mkdir -p $(@D)
 	python3 flow/kit_update.py count --netlist $(FLOW_DIR)/final/$(DESIGN).v --banned $(KIT_BANNED) --report $@
 
 # The final database timed at the kit's RC, then at the raised RC against it,

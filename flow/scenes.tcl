@@ -31,7 +31,7 @@ define_scene shift_ff -mode shift -liberty $::env(FAST_LIBS)
 # is first built, as port budgets after the tree build it.
 proc read_mode_constraints {} {
     foreach mode {func shift} {
-        tee -variable messages [list read_sdc -mode $mode constraints/$mode.sdc]
+        tee -variable messages [list read_sdc -mode $mode $::env([string toupper $mode]_SDC)]
         if {[regexp {WARNING STA-(?!1556|1122)|ERROR} $messages]} {
             error "the $mode constraints name objects that the design lacks: $messages"
         }
@@ -58,7 +58,7 @@ proc with_scan_enable_free {body} {
     read_mode_constraints
 }
 
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [flow_dont_use]
 
 # Settings that only the router's own commands reach
 source $::env(LAYOUT_HOOKS)

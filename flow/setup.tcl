@@ -26,7 +26,7 @@ if {[regexp {WARNING STA-|ERROR} $sdc_messages]} {
     error "the constraints name objects that the design lacks"
 }
 source $::env(RC_SCRIPT)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [flow_dont_use]
 
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]]} {

@@ -8,6 +8,23 @@ proc dbu {microns} {
     return [ord::microns_to_dbu $microns]
 }
 
+# Cells the flow may not use: the settings' patterns, and on the updated kit
+# every master of its banned list (first word of each line)
+proc flow_dont_use {} {
+    set cells $::env(DONT_USE_CELLS)
+    if {[info exists ::env(BANNED_CELLS)]} {
+        set in [open $::env(BANNED_CELLS)]
+        set banned [lmap line [split [read $in] \n] { lindex $line 0 }]
+        close $in
+        set banned [lsearch -all -inline -not $banned {}]
+        if {![llength $banned]} {
+            error "the banned list $::env(BANNED_CELLS) is empty"
+        }
+        lappend cells {*}$banned
+    }
+    return $cells
+}
+
 # Macros and their roles, found by master and instance name
 proc design_macros {} {
     set found {}
@@ -44,6 +61,30 @@ proc macro_bank {inst} {
 # Flops, by master name
 proc is_flop {inst} {
     regexp $::env(FLOP_MASTER_REGEX) [[$inst getMaster] getName]
+}
+
+# The clock port behind a clock net, through buffers and clock gates
+proc clock_source_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock net [$net getName] has no driver"
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    error "no clock port within 64 cells of [$net getName]"
 }
 
 # Buffers and inverters

@@ -42,10 +42,12 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_spef,$(corner))))
 # OpenROAD's write_timing_model counts the driving cell into every arc, the
 # clock port's too, which gives the top hold slack that the block lacks. The
 # router's own model came out the same with and without it.
+VIEW_SDC_func = $(FUNC_SDC)
+VIEW_SDC_shift = $(SHIFT_SDC)
 define view_sdc
-$(VIEWS_WORK)/$(1).sdc: $(call stamps,constraints/$(1).sdc flow/views.mk)
+$(VIEWS_WORK)/$(1).sdc: $(call stamps,$(VIEW_SDC_$(1)) flow/views.mk)
 	@mkdir -p $$(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1).sdc > $$@
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEW_SDC_$(1)) > $$@
 	@if grep -n set_driving_cell $$@; then echo "$$@ still names a driving cell"; rm $$@; exit 1; fi
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
@@ -61,9 +63,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # Copies: the constraints as signed off, the routed netlist and GDS, and the
 # pass-through pin order, which the floorplan wrote for this database
-$(addprefix $(VIEWS_DIR)/,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEWS_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach mode,$(VIEW_MODES),$(eval $(VIEWS_DIR)/$(mode).sdc: $(VIEW_SDC_$(mode)) ; @mkdir -p $$(@D) && cp $$< $$@))
 $(VIEWS_DIR)/$(DESIGN).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
