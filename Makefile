@@ -179,4 +179,4 @@ signoff-builds: build-release build-900
 build-release:
 	$(MAKE) --no-print-directory final views eco eco-views
 build-900:
-	$(MAKE) --no-print-directory GRADE=900 final views
+	$(MAKE) --no-print-directory GRADE=900 final views design

@@ -9,6 +9,7 @@ export THREADS = 8
 GRADE =
 export FUNC_SDC = constraints/func$(if $(GRADE),_$(GRADE)).sdc
 export SHIFT_SDC = constraints/shift$(if $(GRADE),_$(GRADE)).sdc
+CORE_PERIOD_NS_900 = 1.111
 
 # Views at the slow corner (SS, 0.63 V, 100 C). RVT comes first, so the units
 # come from it, and the macro comes last.

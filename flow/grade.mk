@@ -18,3 +18,15 @@ $(GAP_DIR)/release/worst_paths.txt: $(call stamps,$(GAP_INPUTS) build/flow/final
 
 $(GAP_DIR)/eco/worst_paths.txt: $(call stamps,$(GAP_INPUTS) build/flow/eco/final/$(DESIGN).odb)
 	$(call gap_timing,$(@D),build/flow/eco/final/$(DESIGN).odb)
+
+# The grade's design description for sign-off: design.json with the grade's
+# core clock and functional constraints, so that the bench runs at that clock
+.PHONY: design
+design: $(FLOW_DIR)/design.json
+$(FLOW_DIR)/design.json: design.json flow/grade.mk flow/config.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  clock = next(c for c in design["clocks"] if c["port"] == "core_clk"); \
+	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[1]); \
+	  design["flow"]["sdc"] = [sys.argv[2]]; \
+	  json.dump(design, open("$@", "w"), indent=2)' $(CORE_PERIOD_NS_$(GRADE)) $(FUNC_SDC)

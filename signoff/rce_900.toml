@@ -5,6 +5,8 @@ include = [
   "signoff/rce_kit_update.toml"
 ]
 name = "rce_900"
+# design.json with the grade's core clock and constraints (make GRADE=900 design)
+design = "build/flow_900/design.json"
 
 [files]
 synth = "build/flow_900/synth/rce.v"

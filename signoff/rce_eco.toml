@@ -6,6 +6,7 @@ include = [
   "signoff/rce_kit_update.toml"
 ]
 name = "rce_eco"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/rce.v"

@@ -1,5 +1,4 @@
 # Sign-off settings that every database of the block rce shares
-design = "design.json"
 patience = 3
 
 # Memories
