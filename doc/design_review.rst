@@ -278,3 +278,70 @@ faults below. Each row names the change and the run or test that covers it.
        the two pass-through stages, the corridor) as the small picture and
        keeps the routed picture beside it.
      - doc/layout.png, doc/layout_routed.png
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 at d8bad51, before the 900 MHz grade, found the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The README named release 1.0 as the commit whose message begins
+       "Release 1.0", which two commits match, and two more commits changed
+       the ECO script and the checks after it. The whole ``make signoff``
+       behind the figures ran at an earlier commit, e3a5122.
+     - medium
+     - Every release is named by its commit hash, and its record names the
+       ``make signoff`` run made at that hash. Release 1.0 is d8bad51. Its
+       databases rebuild byte for byte at release 1.1 (same DEF and netlist
+       checksums) and are signed off again in release 1.1's run.
+     - README; runs/release_2.rst
+   * - The plan's power grid section still described the superseded bump
+       plan (each net on its own 50 um grid, 280 feed points for VDD and 192
+       for VSS), while sign-off fed 15 bumps a net on the 25 um lattice.
+     - medium
+     - The section now describes the lattice and its 228 feed points a net,
+       with release 1.0's sign-off drop, and says which plan it replaced.
+     - doc/plan.rst, section Power grid
+   * - The integration notes said the constraints give the reset pins no
+       hold check, but the shift constraints timed them as data inputs with
+       a 0 ps hold budget. Hold at FF in shift put four buffers between
+       ``dp_rst_n`` and its synchronizer, which left the pin's functional
+       bound +9.8 ps, the ECO database's worst path.
+     - medium
+     - The scan protocol is right (the tester holds both reset pins high in
+       shift, and the first stages take scan data), so the constraint is
+       the fault. The grade's shift constraints give the reset pins a bound
+       of one period and no hold check. Release 1.0's databases keep the
+       constraints that they were signed off with, so that make rebuilds
+       them byte for byte, and the integration notes say which database has
+       which.
+     - constraints/shift_900.sdc; runs/grade_900.rst (reset paths); sign-off
+       of rce_900 in release_2
+   * - signoff/rce_eco.toml repeated signoff/rce.toml's scan, crossing and
+       allow tables and all 456 feed points by hand, so a bump change had to
+       be made twice, and a grade would make a third copy.
+     - low
+     - What the databases share is in signoff/rce_shared.toml, the feed
+       points in signoff/rce_power.toml (written by ``make power-sources``
+       from the drop stage), and the updated kit's corners in
+       signoff/rce_kit_update.toml. Each configuration includes them and
+       keeps only its files, frozen table and modes. Both old
+       configurations merge to the same settings as before, compared key by
+       key.
+     - the three configurations in release_2
+   * - Neither database has spare cells, so a fix after tape-out cannot be
+       made in the metal layers alone.
+     - medium
+     - Stated in the integration notes' known limits for release 1.0's
+       databases. The grade has twelve groups of spare gates and scan flops,
+       spread by unit, inputs tied, the flops in the chains (the plan's
+       section Spare cells gives the reason and the mix).
+     - doc/plan.rst, doc/integration.rst; sign-off of rce_900 in release_2

@@ -285,10 +285,21 @@ four cycles of their clocks with the clocks running, and releases
 ``core_rst_n`` at least 260 ``core_clk`` cycles before it first offers a
 header, or it waits for ``hdr_ready``, which the link's handshake does anyway.
 
-The constraints time each reset pin only as a maximum delay of one period of
-its clock from the pin to the synchronizer, with no hold check. In scan shift
-the synchronizers' first stages take scan data and not the pins, and the
-tester holds both reset pins high.
+In functional mode the constraints time each reset pin only as a maximum
+delay of one period of its clock from the pin to the synchronizer, with no
+hold check. In scan shift the tester holds both reset pins high, and the
+synchronizers' first stages take scan data and not the pins.
+
+The shift constraints differ between the databases. Release 1.0's database
+and its ECO were signed off with shift constraints that time the reset pins
+like data inputs, with a 0 ps hold budget at the pin. That is safe, but it put
+hold buffers between each pin and its synchronizer (eight on ``core_rst_n``,
+four on ``dp_rst_n``), and those buffers leave the same pin's functional bound
+the least margin of any path in both databases (+20.4 and +9.8 ps). The
+900 MHz grade's shift constraints (constraints/shift_900.sdc) give the reset
+pins the functional mode's bound of one period and no hold check, as the scan
+protocol allows. A chip that reads the block's SDC in shift takes the one
+delivered with the database that it uses.
 
 Scan
 ----
@@ -503,5 +514,8 @@ Known limits
   block finds nothing, and wires that the chip brings to the block's pins are
   not checked by it.
 - The drop assumes the bump plan above and ideal supplies at the feed points.
+- Release 1.0's database and its ECO have no spare cells, so a logic fix after
+  tape-out needs every layer. The 900 MHz grade has spare cells (see The
+  900 MHz grade).
 - No ATPG and no at-speed test have been run; the scan chains are checked by a
   flush simulation only.

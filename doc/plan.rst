@@ -462,26 +462,39 @@ on top. The drop stage's power report puts the macros at 36.7 mW and the block
 at 92.5 mW at the typical corner, with an activity of 0.1 on every input
 (estimate).
 
-The feed points model the bumps as 16 um pads, each net's bumps on a 50 um grid
-centred on the die, and the two nets' grids offset by half a pitch both ways.
-Each pad feeds its net at four points along each of the four M9 straps of that
-net under it, 280 points for VDD and 192 for VSS. The drop is judged at the
-typical corner (0.70 V), with 0.4 ohm a square on M8 and M9, which the platform
-leaves without resistance.
+The feed points model the bumps as 16 um pads on one lattice of 25 um centred
+on the die, ten columns by six rows. VDD takes the sites in even columns and
+rows and VSS those in odd ones, so each net's bumps are 50 um apart, the other
+net's lie half a pitch away both ways, and each net has 15. Each pad feeds its
+net on the M9 straps under it, 228 points for each net, which the drop stage
+(``make ir``) writes and ``make power-sources`` copies into
+signoff/rce_power.toml for every database. The drop is judged at the typical
+corner (0.70 V), with 0.4 ohm a square on M8 and M9, which the platform leaves
+without resistance. This plan replaced a first one in which each net's 50 um
+array was centred on its own, which gave VDD 20 bumps and VSS 12 and left the
+west and east strips 43.7 um from the nearest VSS bump (runs/bump_plan.rst).
 
-========== ======== ============ ==========================================
-Net        Drop, mV % of 0.70 V  Worst place
-========== ======== ============ ==========================================
-VDD        12.90    1.84         grant scheduler cells near (73, 120) um
-VSS        13.70    1.96         the same cluster
-========== ======== ============ ==========================================
+.. list-table:: Static drop at sign-off, release 1.0's database
+   :header-rows: 1
 
-Both figures are estimates, since they rest on vectorless activity and on the
-typical-only SRAM model, and they are within the specification's 2.5% per rail.
-The worst point is local, a dense cluster of gates in the grant scheduler,
-not the band, which the plan's mesh arithmetic (about 10 mV) did not see. The
-block is flat, so its drop counts from the feed points down to the rails, and
-whatever the chip drops above the feed points adds to it.
+   * - Net
+     - Drop, % of 0.70 V
+     - Worst place
+     - Run
+   * - VDD
+     - 0.926
+     - a repair buffer at (136.7, 56.4) um
+     - release_1
+   * - VSS
+     - 1.236
+     - a repair buffer at (13.0, 57.2) um
+     - release_1
+
+Sign-off takes the workload's switching from the bench, so these figures are
+not estimates of activity, but they still rest on the typical-only SRAM model.
+Both are within the specification's 2.5% per rail. The block is flat, so its
+drop counts from the feed points down to the rails, and whatever the chip
+drops above the feed points adds to it.
 
 Timing budgets
 --------------
@@ -588,3 +601,111 @@ next cycle. For example, n = 16 and L = 8 give one header every two cycles, and
 L = 9 gives 0.44 headers per cycle. The bench's ``single`` run measures a mean
 loop of 9.1 cycles with its sender's own turnaround, and 440 headers per 1,000
 cycles, which is its bound.
+
+The 900 MHz grade
+-----------------
+
+The grade is the same RTL with ``core_clk`` at 900 MHz (1.111 ns) and
+``dp_clk`` at 1.0 GHz, on release 1.0's die, pins, pin order and bump plan, so
+that the chip takes it in the same place. It is a new database, built on the
+updated kit from synthesis on. The flow is the release's, with ``GRADE=900`` on
+make's command line, which changes only these settings:
+
+- the constraints, constraints/func_900.sdc and constraints/shift_900.sdc, in
+  build/flow_900
+- the kit update's banned masters, dont-use from synthesis on
+- the wire estimates and the extraction rules at +8 % capacitance, from
+  synthesis on, and sign-off's corners at the same rules
+- the die, fixed at release 1.0's 237.330 by 158.220 um instead of being
+  sized from the netlist
+- the spare cells below
+
+The functional constraints differ from release 1.0's in the period and in the
+reset pin's bound of one period, which follows the period. The shift
+constraints differ in the reset pins. The scan protocol holds both reset pins
+high throughout shift, and the synchronizers' first stages take scan data in
+that mode, so the grade gives the reset pins the functional mode's treatment
+(a bound of one period and no hold check). Release 1.0's shift constraints
+timed them as data inputs with a 0 ps hold budget, which put hold buffers
+between each pin and its synchronizer.
+
+Timing at 1.111 ns
+~~~~~~~~~~~~~~~~~~
+
+A core cycle leaves 1,111 - 30 = 1,081 ps after setup uncertainty. The port
+budgets stay as released in time, so the part inside the block shrinks by the
+139 ps that the period loses.
+
+==================================== ========= ============ ====================================================
+Path                                 Budget ps Estimate ps  Made of
+==================================== ========= ============ ====================================================
+header inputs to first register      581       about 250    1,111 - 500 - 30
+``hdr_ready`` to its pin             581       about 300    clock latency, clock to output, pin driver
+grant and response links             431       about 300    1,111 - 650 - 30
+pass-through, both ends and between  as released            ``dp_clk`` is unchanged
+SRAM read into C2                    1,081     about 710    as in Timing budgets
+distance-two forward                 1,081     about 810    as in Timing budgets
+address fan-out to farthest macro    1,081     about 690    as in Timing budgets
+grant scheduler entry update         1,081     about 1,100  measured on release 1.0's netlist (runs/grade_gap.rst)
+==================================== ========= ============ ====================================================
+
+Release 1.0's database timed at 1.111 ns misses by 79.9 ps (97.1 ps for the
+ECO at the raised capacitance), on 782 endpoints, 733 of them in the grant
+scheduler (runs/grade_gap.rst). The worst paths run from the scheduler's
+shared registers (quantum, refresh limit, the state word just read) through an
+adder and a wide compare into an entry's grant room or owed flag, 28 to 31
+stages of which up to 28 are already SLVT. The clock tree takes another 55 to
+96 ps from them, since the entries' registers sit behind their clock gates.
+The reset pin's path misses too, through its eight shift-mode hold buffers.
+
+We close these paths by the following means, in this order.
+
+1. Synthesis at the grade's period on the updated kit. Release 1.0's netlist
+   was mapped for 1.25 ns, and a flavour swap has little left to give on its
+   worst paths, so the grade is synthesized afresh with the 1.111 ns
+   constraints and the banned masters barred.
+2. Repair at SS and FF after the tree and at global route, with the release's
+   margins, with SLVT allowed up to the specification's 32% of cells.
+3. The corrected shift constraints, which take the hold buffers off the reset
+   pins' paths.
+4. The clock tree as released (BUFx12 tree with a 25 ps skew bound, SRAM clocks
+   on their own buffers). If the entries' early capture still binds after
+   repair, the next step is useful skew on the shared registers' leaf nets
+   (insert_buffer on the capture side), not a new tree.
+
+The grant scheduler's cells are spread over the north band because its
+entries read the shared registers and each feeds the grant mux. We set no
+region for it: a fence would need channels for the clock and repair buffers,
+which join no group, and the band leaves only 59.8 um north of the macros.
+The floorplan, macros and pins are fixed by the outline, so nothing there
+moves. If the three means above leave the scheduler's paths failing, the
+record shows each attempt with its slack before any RTL change is weighed.
+
+Power and drop at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About four fifths of the block's switching power is on ``core_clk`` (every
+register but the pass-through's and the SRAMs), so the 12.5 % rise in
+frequency and the 8 % rise in wire capacitance give about 56.5 x (0.2 + 0.8 x
+1.125) x 1.03, or 64 mW, against 56.5 mW for release 1.0 (estimate). The drop
+scales with it, from 0.93 % and 1.24 % to about 1.06 % and 1.41 % on VDD and
+VSS, on the unchanged bump plan and grid, within the 2.5 % per rail.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0's databases have no spare cells, so a fix after tape-out needs
+every layer. The grade has them, so that a small logic fix can be made in the
+metal layers alone. Each of twelve groups holds two NAND2, two NOR2, two INV,
+one BUF, one AOI22, one OAI22, one NAND3, one XOR2 and two scan flops, all RVT
+and of the smallest drive the flow allows, with a tie cell of its own on every
+input. The groups are spread over each unit's registers from west to east:
+four for the grant scheduler, two each for the sender state, the tracker and
+the pass-through, and one each for the intake and the acknowledgment builder.
+They are placed after global placement, at the centre of their unit's share of
+registers, and the detailed placement legalizes them. The gates are
+dont-touch, so repair neither sizes nor removes them. The flops take their
+unit's clock and ``scan_en``, and the stitch stage puts them into the chains,
+so they shift and are tested like every other flop. The 168 cells cost about
+20 um2 of the core.
+
