@@ -156,27 +156,38 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # The whole sign-off from a clean checkout: release 1.0's database and its
 # kit-update ECO, and the 900 MHz grade, each with its views. The two builds
 # run side by side once the kit update's files are made. Each database is then
-# signed off in a run of its own, with the own checks on its netlist, and a
-# failure in one part does not stop the others.
-SIGNOFF_JOBS = 12
+# signed off in a run of its own, with the own checks on its netlist: release
+# 1.0's two one after the other, beside the grade's, whose constraint audit
+# is the longest part. Each lane logs to build/signoff_LANE.log, and a failure
+# in one part stops no other.
+SIGNOFF_JOBS = 7
 GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
-.PHONY: signoff-builds build-release build-900
+SIGNOFF_LANES = release_1.0 grade_900
+.PHONY: signoff-builds build-release build-900 $(addprefix signoff-,$(SIGNOFF_LANES))
 signoff:
 	$(MAKE) --no-print-directory kit-files
 	$(MAKE) --no-print-directory -j2 signoff-builds
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
-	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
-	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
-	  OWN_CHECKS="$(OWN_CHECKS) eco-banned" || status=1; \
+	@status=0; $(MAKE) --no-print-directory -j2 -k $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
+	for lane in $(SIGNOFF_LANES); do echo "== $$lane"; \
+	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed)' build/signoff_$$lane.log; done; \
 	exit $$status
 signoff-builds: build-release build-900
 build-release:
 	$(MAKE) --no-print-directory final views eco eco-views
 build-900:
 	$(MAKE) --no-print-directory GRADE=900 final views design
+signoff-release_1.0:
+	@status=0; { \
+	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
+	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
+	} > build/signoff_release_1.0.log 2>&1; exit $$status
+signoff-grade_900:
+	@status=0; { \
+	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
+	  OWN_CHECKS="$(OWN_CHECKS) eco-banned" || status=1; \
+	} > build/signoff_grade_900.log 2>&1; exit $$status
