@@ -173,21 +173,23 @@ signoff:
 	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed)' build/signoff_$$lane.log; done; \
 	exit $$status
 signoff-builds: build-release build-900
+# Each build runs its own stages one at a time: a stage's report is a file
+# of its stamp rules that only the stage before it makes
 build-release:
-	$(MAKE) --no-print-directory final views eco eco-views
+	$(MAKE) --no-print-directory -j1 final views eco eco-views
 build-900:
-	$(MAKE) --no-print-directory GRADE=900 final views design
+	$(MAKE) --no-print-directory -j1 GRADE=900 final views design
 signoff-release_1.0:
 	@status=0; { \
 	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
+	$(MAKE) --no-print-directory -j1 own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
 	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
 	} > build/signoff_release_1.0.log 2>&1; exit $$status
 signoff-grade_900:
 	@status=0; { \
 	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
+	$(MAKE) --no-print-directory -j1 own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
 	  OWN_CHECKS="$(OWN_CHECKS) eco-banned" || status=1; \
 	} > build/signoff_grade_900.log 2>&1; exit $$status
