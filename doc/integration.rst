@@ -11,19 +11,22 @@ registers and resets are specified in *Interface of the receive reliability
 engine*, called the interface page below, and its design in *Plan of the
 receive reliability engine*.
 
-Two databases are delivered. The release database is the one that ``make
-final`` builds and that sign-off signed off. The ECO database is the release
-database after the late kit update, closed by ECO (``make eco``) and signed
-off again at the raised wire capacitance. The chip takes the ECO database. The
-README names the run and commit behind each figure, and runs/ holds the
-records.
+Three databases are delivered. The release database is release 1.0's, the
+one that ``make final`` builds and that sign-off signed off. The ECO database
+is the release database after the late kit update, closed by ECO (``make
+eco``) and signed off again at the raised wire capacitance. The 900 MHz grade
+is a new database of the same RTL with ``core_clk`` at 1.111 ns, built on the
+updated kit (see The 900 MHz grade). A chip at 800 MHz takes the ECO
+database, and one at 900 MHz the grade, in the same place. The README names
+the run and commit behind each figure, and runs/ holds the records.
 
 Views
 -----
 
 ``make views`` collects the hand-off views of the release database in
-``build/flow/views/``, and ``make eco-views`` those of the ECO database in
-``build/flow/eco/views/``. Both write the abstract, the parasitics and the
+``build/flow/views/``, ``make eco-views`` those of the ECO database in
+``build/flow/eco/views/``, and ``make views GRADE=900`` those of the grade in
+``build/flow_900/views/``. Each writes the abstract, the parasitics and the
 timing models from the final database, and copy the netlist, the GDS, the
 constraints and the pass-through pin order beside them. Each fails when a
 file is missing or empty, or when a fresh OpenROAD session cannot read the
@@ -469,6 +472,128 @@ that it kept are as in the release database.
      - +20.4 ps at the kit's RC, +9.8 ps at the raised RC
    * - Hold, worst, before and after (sign-off)
      - +14.8 ps, +14.9 ps
+
+The 900 MHz grade
+-----------------
+
+The grade is a third database: the same RTL with ``core_clk`` at 1.111 ns,
+built on the updated kit from synthesis on (``make final GRADE=900``, in
+``build/flow_900``) and signed off by signoff/rce_900.toml. It takes release
+1.0's place in the chip unchanged: its outline, pins, pin order and bump plan
+are release 1.0's, and sign-off's frozen check holds its ports, pin shapes,
+pin order and outline to release 1.0's final DEF. Its views come from ``make
+views GRADE=900`` in ``build/flow_900/views/``, the same set as the other
+databases, with the SPEF of each corner extracted at the raised capacitance.
+
+What differs from release 1.0's databases:
+
+- ``core_clk`` at 1.111 ns (constraints/func_900.sdc), and the reset pins'
+  functional bound of one period follows it.
+- The shift constraints (constraints/shift_900.sdc) give the reset pins a bound
+  of one period and no hold check (see Resets).
+- No banned cell is used anywhere, and every timing figure is at the raised
+  wire capacitance.
+- Twelve groups of spare cells (below).
+- The netlist is synthesized afresh, so cell and net names differ from release
+  1.0's. Register names are the RTL's in all three databases.
+
+Its clocks, from sign-off's timing of the extracted grade database (run
+release_2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, SS
+     - Insertion delay, TT
+     - Insertion delay, FF
+     - Skew at the port registers, SS (limit)
+   * - ``core_clk``, 1.111 ns
+     - 401.6 ps
+     - 283.4 ps
+     - 216.4 ps
+     - 41.4 ps of 55.5 (443 registers)
+   * - ``dp_clk``, 1.00 ns
+     - 307.5 ps
+     - 222.2 ps
+     - 173.4 ps
+     - 5.6 ps of 50 (1,152 registers)
+
+``core_clk``'s insertion delay is 35 to 42 ps longer than in release 1.0's
+databases, so a chip that balances against the grade takes these figures, not
+release 1.0's. The port budgets are release 1.0's in time (500 ps outside the
+block on the header link, 650 ps on the grant and acknowledgment links), so at
+1.111 ns the block keeps 139 ps less of each cycle on those ports. The worst
+setup paths of the grade are the ready inputs of the grant and acknowledgment
+links, with +60.1 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Release 1.0's ECO database
+   * - Setup, worst at SS
+     - +60.1 ps
+     - +9.8 ps
+   * - Hold, worst at FF
+     - +15.3 ps
+     - +14.9 ps
+   * - Power on the workload, TT
+     - 62.3 mW
+     - 57.1 mW
+   * - Static drop, VDD and VSS
+     - 0.988 % and 1.872 %
+     - 0.988 % and 1.276 %
+   * - Standard cells (own check), SLVT share
+     - 74,291, 8.6 %
+     - 74,845, 7.3 %
+
+The VSS drop rises more than the power, since its worst point, a cell at
+(12.9, 61.0) um in the west strip's reach, lies between bumps. It is within
+the 2.5 % per rail, with 0.6 points left for what the chip adds.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds a tie cell (``TIELOx1``, net ``spare_N_tie_low``) and these
+cells, named ``spare_N_0`` to ``spare_N_12`` in this order: two
+``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``BUFx4``, one ``AOI22x1``,
+one ``OAI22x1``, one ``NAND3x1``, one ``XOR2x1`` and two ``SDFHx1``, all RVT.
+Every gate input is on the group's tie net and every gate output is open. The
+flops are clocked by their unit's clock port, take ``scan_en``, and sit in the
+scan chains like every other flop, their data input on the tie net. A metal
+fix connects a spare's inputs and output in place of the tie and leaves the
+flop's scan path as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Unit, clock
+     - Centres, um
+   * - 0 to 3
+     - grant scheduler, ``core_clk``
+     - (24.2, 128.6), (84.0, 128.4), (142.5, 127.2), (208.9, 123.3)
+   * - 4, 5
+     - sender state, ``core_clk``
+     - (94.8, 76.2), (160.6, 77.0)
+   * - 6, 7
+     - record tracker, ``core_clk``
+     - (85.8, 59.2), (104.8, 65.5)
+   * - 8
+     - intake, ``core_clk``
+     - (50.0, 109.5)
+   * - 9
+     - acknowledgment builder, ``core_clk``
+     - (157.2, 138.7)
+   * - 10, 11
+     - pass-through, ``dp_clk``
+     - (3.8, 49.4), (232.2, 49.4)
+
+The centres are where the placement stage put each group
+(``build/flow_900/place/spares.txt``), before legalizing moved each cell to
+the nearest free site.
 
 Timing views and corners
 ------------------------

@@ -111,3 +111,44 @@ extraction (``build/flow_900/final/paths_func_ss_setup.txt``):
     67.9  core_clk         4   105.1  ack_ready -> u_ack_builder.u_front_gate.u_icg; BUF 3 OR2 1 (R 2 SL 2)
    121.4  path delay       1    15.7  dp_rst_n -> u_dp_reset_sync.first; BUF 1 (SL 1)
    127.6  path delay       1    19.1  core_rst_n -> u_core_reset_sync.first; BUF 1 (SL 1)
+
+Sign-off
+--------
+
+``so900_bench`` first ran sign-off's bench under signoff/rce_900.toml and
+showed that it applied 1.25 ns, because the bench's period comes from the
+design description. The grade now signs off with its own
+(``build/flow_900/design.json``, written by ``make design GRADE=900``), and the
+bench then ran at 1.111 ns: 15 of 15 items, 999 headers and 1,000 grants per
+1,000 cycles, the single sender's 440 per 1,000 and its loop of 9.1 cycles, as
+at 1.25 ns, since all of them count cycles.
+
+``so900_full`` was the whole run on grade_try1's layout with ``--record``
+(``--release`` refuses to record), which wrote the grade's rows of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 281 s
+   PASS  slack        36 of 36 items passed, 422 s
+   PASS  ir           2 of 2 items passed, 938 s
+   PASS  sdc          21 of 21 items passed, 4633 s
+   figures: ... power_mw=62.277 period_ns=1.111 setup_slack_ns=0.06014 hold_slack_ns=0.015285 ...
+   SIGNOFF PASS rce_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's setup slack (+60.1 ps) is within 1 ps of the flow's last figure, and
+its hold (+15.3 ps at FF) within 0.5 ps. The frozen check held the grade's
+ports, pin shapes, pin order and outline to release 1.0's final DEF. The
+equivalence and structure checks passed with the spare cells in, without any
+entry for them.
+
+The drop came out at 0.988 % on VDD and 1.872 % on VSS, against the plan's
+estimate of about 1.06 % and 1.41 %. The VSS figure rose more than the power
+(62.3 mW against 56.5 mW, 10 %), because its worst point, a cell at (12.9,
+61.0) um, lies in the west strip's reach between two VSS bumps. It is within
+the 2.5 % per rail on the unchanged bump plan. The constraint audit took 77
+minutes, against 39 for release 1.0's database, while other runs shared the
+machine.
+
+Not run on the grade: ATPG and at-speed test, and a DRC with a real SRAM
+layout, as for release 1.0.

@@ -20,3 +20,12 @@ eco_round3,94ec6bf,ECO sign-off FAIL electrical (whole; ECO of 3cb1d1a on the la
 eco_round4,94ec6bf,ECO sign-off frozen electrical slack (ECO of 9b3f40e),74845,12210,,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,not run,,,0,7.3,eco.rst
 release_1/rce,bfb59da (netlist of 94ec6bf),sign-off PASS --release (make signoff at e3a5122),72239,12210,10603,237.330 x 158.220,61.3,20.4 (worst of all groups),0.0,,,14.8,,0,0.926,1.236,2.88,6.9,release_1.rst
 release_1/rce_eco,bfb59da (netlist of 94ec6bf),ECO sign-off PASS --release at the raised RC (make signoff at e3a5122),74845,12210,10782,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,0,0.979,1.270,0,7.3,release_1.rst
+grade_gap/release,bfb59da (netlist of 94ec6bf),release 1.0's final database timed at 1.111 ns (flow; kit RC),72239,12210,,237.330 x 158.220,,-79.9,-21265.3,135.3,0.0,15.2,,,,,2.88,6.9,grade_gap.rst
+grade_gap/eco,bfb59da (netlist of 94ec6bf),release 1.0's ECO database timed at 1.111 ns (flow; raised RC),74845,12210,,237.330 x 158.220,,-97.1,-34263.8,116.1,0.0,15.2,,,,,0,7.3,grade_gap.rst
+grade_try0,bfb59da,grade final at 1.111 ns (flow; raised RC; release settings; first attempt stopped at the clock tree),78484,12210,10864.5,237.330 x 158.220,,38.6,0.0,125.7,0.0,6.1,,0 (router),,,0,4.0,grade_900.rst
+grade_try1,bfb59da,grade final at 1.111 ns with spare cells (flow; raised RC; two attempts stopped at the stitch stage),79491,12234,10959.5,237.330 x 158.220,,59.1,0.0,129.1,0.0,15.8,,0 (router),,,0,8.0,grade_900.rst
+so900_bench,bfb59da,sign-off lock design bench of rce_900 at the grade's clock (--only),,,,,,,,,,,,,,,,,grade_900.rst
+so900_full,bfb59da,sign-off PASS of rce_900 (whole; --record; layout of grade_try1 built at dffa7bb),74291,12234,10808,237.330 x 158.220,,60.1 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,grade_900.rst
+release_2/rce,bfb59da,sign-off PASS --release (make signoff at 10f4d31),72239,12210,10603,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,0,0.934,1.241,2.88,6.9,release_2.rst
+release_2/rce_eco,bfb59da,ECO sign-off PASS --release at the raised RC (make signoff at 10f4d31),74845,12210,10782,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,0,0.988,1.276,0,7.3,release_2.rst
+release_2/rce_900,bfb59da,grade sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 10f4d31),74291,12234,10808,237.330 x 158.220,,60.1 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_2.rst

@@ -1,7 +1,7 @@
 # rce: receive reliability engine
 
 `rce` is the receive reliability engine of a 2x400 Gb/s HPC NIC, hardened as one
-flat block on ASAP7 at 800 MHz. It takes one 128-bit header descriptor per
+flat block on ASAP7 at 800 MHz, with a 900 MHz grade on the updated kit. It takes one 128-bit header descriptor per
 cycle from the receive parser, tracks which records each of 2,048 senders has
 delivered in eight 256x64 SRAM banks, keeps each sender's window, credit and
 demand in eight more, answers every data packet with a selective
@@ -10,76 +10,72 @@ from a 32-entry active set. The receive payload bus of port 0 (576 bits) also
 crosses the block on its own 1 GHz clock, through two flop stages.
 
 ![Floorplan: the SRAM band along the south edge with the corridor through it, the units' cells in colours, the pass-through stages at the west and east edges](doc/layout.png)
+![The 900 MHz grade's floorplan on the same die: the grant scheduler in two lobes north of the band](doc/layout_900.png)
 
-The floorplan picture is drawn from the final DEF by `make doc-image`, which
-also draws the routed layout from the GDS
-([doc/layout_routed.png](doc/layout_routed.png)).
+Release 1.0's floorplan (left) and the 900 MHz grade's (right), drawn from
+their final DEFs by `make doc-image` and `make doc-image GRADE=900`, which
+also draw the routed layouts from the GDS
+([release 1.0](doc/layout_routed.png), [grade](doc/layout_routed_900.png)).
 
 ## Status
 
-**SIGNOFF PASS** for both databases from one `make signoff` in a fresh clone
-of commit e3a5122 with an empty `build/` (run `release_1`,
-[runs/release_1.rst](runs/release_1.rst)):
+Three databases are delivered, all from the same RTL:
 
-- the release database, as `make final` builds it, signed off by
-  `signoff run signoff/rce.toml --release` (29 checks passed);
-- the ECO database, the release database closed by ECO after the late kit
-  update (`make eco`), signed off at the raised wire capacitance by
-  `signoff run signoff/rce_eco.toml --release` (30 checks passed), whose
-  `[frozen]` table holds it to the release database.
+| Database | What it is | Built by | Signed off by |
+|---|---|---|---|
+| Release 1.0 | the block at 800 MHz, `make final` | `build/flow/final/` | `signoff/rce.toml` |
+| Kit-update ECO | release 1.0 re-closed by ECO after the late kit update, `make eco` | `build/flow/eco/final/` | `signoff/rce_eco.toml`, `[frozen]` to release 1.0 |
+| 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900` | `build/flow_900/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 
-The own checks pass on both netlists, and the ECO's own targets pass.
-`signoff/pending` is absent: nothing is known to fail.
+**Release 1.1 is commit 10f4d31.** One `make signoff` in a fresh clone of
+10f4d31 with an empty `build/` (run `release_2`,
+[runs/release_2.rst](runs/release_2.rst)) gave **SIGNOFF PASS** with
+`--release` for all three databases, and the own checks passed on each
+netlist. The commits after 10f4d31 change only the README, doc/ and runs/.
 
-Release 1.0 is the commit whose message begins "Release 1.0". The commits
-between e3a5122 and it add the bench's gated-clock harness, the
-demand-saturation case and the closing credit-edge check (tb/, tests/cases/,
-their make rules and the simulation macro's plusargs), take sign-off's power
-over the workload's measured window, and change documents and records. They
-touch no RTL, constraint, layout script or flow setting, so both databases are
-the same files. At commit e5d1572, `signoff run --only
-bench,coverage,mutants,gatesim,power,ir --record` passed on both databases
-(run `release_1b`), and CI passed at release 1.0.
+**Release 1.0 is commit d8bad51.** Its make signoff ran at e3a5122 (run
+`release_1`, [runs/release_1.rst](runs/release_1.rst)); the commits between
+change no RTL, constraint or layout input. At release 1.1 both of its
+databases rebuild byte for byte (DEF 0bd20e16 and netlist 479f04c3, ECO DEF
+b825f41b and netlist 11dba782) with the constraints that they were signed off
+with, and `release_2` signs them off again.
 
-`make final` was run in three fresh clones, twice at 23db9bc and once at
-e3a5122, which differ in no layout input, and gave the same DEF, netlist and
-database each time (md5 0bd20e16 for the DEF, 479f04c3
-for the netlist), and the ECO gave the same files in two runs.
-
-`rce` is the only level and is flat, so its own timing is flat timing: no
-hierarchy is stitched. RTL freeze: the RTL is frozen at commit 94ec6bf. The
-only change since, bfb59da, qualifies the assertions by reset for a review
-finding, and leaves the synthesized netlist byte-identical.
+`signoff/pending` is absent: nothing is known to fail. `rce` is the only
+level and is flat, so its own timing is flat timing. The RTL is frozen at
+commit 94ec6bf; the only change since, bfb59da, qualifies the assertions by
+reset and leaves the synthesized netlist byte-identical. The grade needed no
+RTL change.
 
 ## Targets and results
 
-Each figure names its run, all on the databases of `release_1`; the runs are
-described in [runs/](runs/) and listed in `runs/runs.csv`. Figures are
-sign-off's unless marked "flow" or "own check".
+Every figure is from run `release_2` at 10f4d31 unless another run is named;
+the runs are described in [runs/](runs/) and listed in `runs/runs.csv`.
+Figures are sign-off's unless marked "flow" or "own check".
 
-| Target | Specification | Release database | ECO database (raised RC) |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | core_clk 1.25 ns, dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | +20.4 ps (dp_rst_n into its synchronizer); core_clk +79.4 ps, dp_clk +151.6 ps | +9.8 ps (dp_rst_n into its synchronizer); core_clk +61.0 ps, dp_clk +134.8 ps |
-| Hold, SS and FF, both modes | 10 ps uncertainty | +14.8 ps at FF | +14.9 ps at FF |
-| Slew and load | Liberty limits | worst slew 303.2 ps of 320, load 8.9 fF of 23.0 | worst slew 296.5 ps of 320, load 9.0 fF of 23.0 |
-| Static IR drop per rail | 2.5% | VDD 0.926%, VSS 1.236% | VDD 0.979%, VSS 1.270% |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, SRAM drawn as an abstract |
-| Scan shift | 100 MHz, full scan | met; 18 chains flush (own check) | met; 18 chains flush (own check) |
-| SLVT share | at most 32% of cells | 6.9% (own check) | 7.3% (own check) |
-| Power on the workload, TT | | 54.3 mW | 54.8 mW |
-| Banned instances of the kit update | none after the ECO | 2,233 of 77,439 (2.88%) | 0 (own check) |
-| Standard cells changed by the ECO | at most 15% | | 4,844 of 72,239 (6.71%), none moved (own check) |
-| Floorplan, macros, pins, power grid | unchanged by the ECO | | unchanged (sign-off frozen; own check) |
-| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`) | the same RTL |
-| Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | the same RTL |
-| Cells at synthesis | about 50,000 | 51,754, ACTIVE_DEPTH 32 (`synth_depth32`) | |
-| Die | 1.5:1, 53% starting utilization, at most 37,600 um2 | 237.33 x 158.22 um (37,550 um2), 52.92% | unchanged |
-| Signal and power layers | M1 to M7, M8 and M9 | as specified | as specified |
+| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) |
+|---|---|---|---|---|
+| Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns |
+| Setup, SS, both modes | met | +20.4 ps (dp_rst_n into its synchronizer); core_clk +79.4 ps, dp_clk +151.6 ps | +9.8 ps (dp_rst_n into its synchronizer); core_clk +61.0 ps, dp_clk +134.8 ps | +60.1 ps (gnt_ready into its skid buffer); dp_clk +157.8 ps, reset pins +121.6 ps |
+| Hold, SS and FF, both modes | met | +14.8 ps at FF | +14.9 ps at FF | +15.3 ps at FF |
+| Slew and load | Liberty limits | worst slew 303.2 ps of 320, load 8.9 fF of 23.0 | worst slew 296.5 ps of 320, load 9.0 fF of 23.0 | worst slew 265.9 ps of 320, load 9.2 fF of 23.0 |
+| Static IR drop per rail | 2.5% | VDD 0.934%, VSS 1.241% | VDD 0.988%, VSS 1.276% | VDD 0.988%, VSS 1.872% |
+| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same | pass, the same |
+| Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) |
+| SLVT share | at most 32% of cells | 6.9% (own check) | 7.3% (own check) | 8.6% (own check) |
+| Power on the workload, TT | | 56.5 mW | 57.1 mW | 62.3 mW |
+| Banned instances of the kit update | none after the update | 2,233 (2.88%), built before it | 0 (own check) | 0 (own check) |
+| Standard cells changed by the ECO | at most 15% | | 4,844 of 72,239 (6.71%), none moved (own check) | |
+| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen; own check) | ports, pins, order, outline unchanged (frozen) |
+| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`) | the same RTL | 999 and 1,000 at 1.111 ns |
+| Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | the same RTL | the same RTL |
+| Cells | about 50,000 at synthesis | 51,754 at synthesis, 72,239 placed (own check) | 74,845 | 53,788 at synthesis, 74,291 placed |
+| Spare cells | | none | none | 12 groups, 168 cells |
+| Die | 1.5:1, at most 37,600 um2 | 237.33 x 158.22 um (37,550 um2), 52.92% | unchanged | unchanged |
+| Signal and power layers | M1 to M7, M8 and M9 | as specified | as specified | as specified |
 
 Power and drop rest on the SRAM's typical-only Liberty, and paths through the
-SRAM on its typical view with a 10% derate, so they are estimates. At release
-1.0 power is taken over the workload's measured window (`release_1b`):
-56.5 mW and 0.934% and 1.241% on the release database, 57.1 mW and 0.988% and 1.276% on the ECO.
+SRAM on its typical view with a 10% derate, so they are estimates. Power is
+taken over the workload's measured window.
 
 DRC and LVS read the GDS, which draws each of the 16 SRAMs as its outline and
 pin labels because the kit has no layout of it. The decks therefore did not
@@ -92,14 +88,22 @@ Chip integration must merge the macro's layout and run DRC again
 
 ## What is closed and open
 
-Closed at release 1.0: both databases signed off at the specification's
-targets; the bump plan feeds both rails alike ([runs/bump_plan.rst](runs/bump_plan.rst));
-the kit update derived from the kit and its damage recorded
-([runs/kit_damage.rst](runs/kit_damage.rst)); the ECO by script on the routed
-database with zero banned instances ([runs/eco.rst](runs/eco.rst)); hand-off
-views of both databases (`make views`, `make eco-views`); the review findings
-of the landed work, each with its row in
-[doc/design_review.rst](doc/design_review.rst).
+Closed at release 1.1: the 900 MHz grade, synthesized and closed at 1.111 ns
+on the updated kit by the release flow with `GRADE=900`, after the gap on
+release 1.0's databases was measured (-79.9 ps, and -97.1 ps at the raised
+RC, [runs/grade_gap.rst](runs/grade_gap.rst)) and the plan's means were
+written ([doc/plan.rst](doc/plan.rst), section The 900 MHz grade); its runs in
+[runs/grade_900.rst](runs/grade_900.rst); spare cells in the grade; its views
+(`make views GRADE=900`) and its section of the integration notes; the five
+findings on release 1.0, each with its row in
+[doc/design_review.rst](doc/design_review.rst) (release named by hash, the
+plan's power grid section, the reset pins in shift, one copy of the shared
+sign-off settings, spare cells).
+
+Closed at release 1.0: release 1.0 and its ECO signed off, the bump plan
+([runs/bump_plan.rst](runs/bump_plan.rst)), the kit update derived from the
+kit ([runs/kit_damage.rst](runs/kit_damage.rst)), the ECO by script
+([runs/eco.rst](runs/eco.rst)), hand-off views of both databases.
 
 Open, or known weaknesses:
 
@@ -110,9 +114,14 @@ Open, or known weaknesses:
   read before it is written (99). Two more (10 and 95, on clock-gate enables)
   survive in sign-off's runs but fail the gated-clock harness, which runs in
   CI, since it reaches inside the design.
-- The worst setup path of both databases is the ``dp_rst_n`` input into its
-  synchronizer (+20.4 ps, +9.8 ps at the raised RC), a maximum delay of
-  one period behind the hold buffers that its 0 ps input hold budget needs.
+- Release 1.0's databases keep shift constraints that time the reset pins as
+  data inputs, so their worst setup path is ``dp_rst_n`` into its
+  synchronizer (+20.4 ps, +9.8 ps at the raised RC) behind hold buffers. The
+  grade's constraints do not, and its reset paths have over 120 ps.
+- The grade's VSS drop (1.872%) is higher than the plan's estimate of about
+  1.41%, at a cell between two VSS bumps in the west strip's reach.
+- The grade's skew at the `core_clk` port registers is 41.4 ps against a
+  limit of 55.5 ps at SS, less margin than release 1.0's 17.1 ps of 62.5.
 - Lines 259 and 260 of the grant scheduler are not covered: a request about
   32,768 records ahead in the same cycle as a grant, whose outcome the
   specification does not fix.
@@ -135,7 +144,10 @@ project; `.ci/run` checks that each tool is there.
 | `make eco-views` | The same views of the ECO database in `build/flow/eco/views/`, its SPEF at the raised RC |
 | `make own-checks` | Scan flush through every chain, four-state reset run, SLVT share, full scan and clock gating, on the final netlist |
 | `make check-eco-banned check-eco-changes check-eco-frozen` | The ECO's own targets: no banned instance, at most 15% of standard cells changed, floorplan, macros, pins and supply wires unchanged |
-| `make signoff` | Everything above from a clean checkout, then `signoff run --release` on both databases and the own checks on both netlists |
+| `make final GRADE=900`, `make views GRADE=900` | The 900 MHz grade and its views, in `build/flow_900/`; `make design GRADE=900` writes the design description that its sign-off reads |
+| `make grade-gap GRADE=900` | Release 1.0's database and its ECO timed at the grade's constraints, by path group and unit, with the worst paths |
+| `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
+| `make signoff` | Everything above from a clean checkout, then `signoff run --release` on the three databases, release 1.0's two beside the grade's, and the own checks on each netlist (logs in `build/signoff_*.log`) |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
 | `make doc-image` | The README's floorplan picture and the routed picture |
 
@@ -150,5 +162,5 @@ committed; a clean checkout makes a plain folder.
   ordering and latency
 - [doc/model.rst](doc/model.rst): the Murphi models and what they decided
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
-- [doc/integration.rst](doc/integration.rst): views of both databases, pins, clocks, budgets, resets, scan, the bump plan and drop, the SRAM abstract and what the ECO changed, for chip integration
+- [doc/integration.rst](doc/integration.rst): views of the three databases, pins, clocks, budgets, resets, scan, the bump plan and drop, the SRAM abstract and what the ECO changed, for chip integration
 
