@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of the worst paths of timing reports: what each is made of."""
+"""Summary of the worst paths of timing reports: what each is made of, and its skew ("-" on port paths)."""
 import argparse
 import collections
 import re
@@ -33,12 +33,13 @@ def read_paths(path):
             line = line.rstrip("\n")
             if line.startswith("Startpoint:"):
                 current = {"start": line.split()[1], "end": "", "group": "", "cells": [], "slack": None, "latency": [],
-                           "file": path}
+                           "file": path, "port": "(input port" in line}
                 paths.append(current)
             elif current is None:
                 continue
             elif line.startswith("Endpoint:"):
                 current["end"] = line.split()[1]
+                current["port"] = current["port"] or "(output port" in line
             elif line.startswith("Path Group:"):
                 current["group"] = line.split(":", 1)[1].strip()
             elif (match := LATENCY.match(line)):
@@ -83,9 +84,14 @@ def main():
             cell_ps = sum(cell[3] for cell in logic)
             mix = " ".join(f"{name} {count}" for name, count in families.most_common())
             vts = " ".join(f"{name} {count}" for name, count in sorted(flavours.items()))
-            # launch minus capture latency: what the tree takes from the path
+            # Launch minus capture latency, what the tree takes from the path.
+            # A port path's latency at the port is the budget's reference
+            # register, not a register of the path, so it gets no figure.
             latency = item["latency"]
-            skew = f"{latency[0] - latency[1]:8.1f}" if len(latency) == 2 else f"{'-':>8}"
+            if len(latency) == 2 and not item["port"]:
+                skew = f"{latency[0] - latency[1]:8.1f}"
+            else:
+                skew = f"{'-':>8}"
             out.write(f"{item['slack']:9.1f} {item['group']:<11} {len(logic):6d} {cell_ps:8.1f} {skew}  "
                       f"{item['start']} -> {item['end']}; {' > '.join(units)}; {mix} ({vts})\n")
 

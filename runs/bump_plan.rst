@@ -1,5 +1,5 @@
-Bump plan: both nets fed alike
-==============================
+Bump plan: one lattice for both nets
+====================================
 
 ``signoff_3`` passed with a static drop of 0.96 % on VDD and 2.41 % on VSS,
 against 2.5 %. The grid is frozen from here on, the ECO included, and the kit
@@ -20,8 +20,10 @@ shifted VSS by half a pitch. On a 237.33 by 158.22 um die that gave VDD five
 columns and four rows of bumps (20) and VSS four columns and three rows (12).
 The nearest VSS bumps were 43.7 um from the west and east edges, where the
 pass-through stages switch at 1 GHz, while VDD had a column 18.7 um from each
-edge. The grid is the same for both nets, so the difference was the bumps
-alone.
+edge. The difference was the bumps, and the fix below took it out at the
+strips' outer edges. A smaller one remains at the west strip's east end,
+where the grid gives VSS fewer rail stacks than VDD (runs/vss_drop.rst, a
+later finding).
 
 Fix
 ---

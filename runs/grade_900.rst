@@ -145,7 +145,9 @@ entry for them.
 The drop came out at 0.988 % on VDD and 1.872 % on VSS, against the plan's
 estimate of about 1.06 % and 1.41 %. The VSS figure rose more than the power
 (62.3 mW against 56.5 mW, 10 %), because its worst point, a cell at (12.9,
-61.0) um, lies in the west strip's reach between two VSS bumps. It is within
+61.0) um, lies at the east end of the west strip, where the VSS rails hang
+from one strap column and the current drawn rose by 64 % (the cause is in
+runs/vss_drop.rst, written after this run). It is within
 the 2.5 % per rail on the unchanged bump plan. The constraint audit took 77
 minutes, against 39 for release 1.0's database, while other runs shared the
 machine.

@@ -110,7 +110,10 @@ The ten worst paths
 From ``build/flow_900/gap/release/worst_paths.txt`` (flow/path_summary.py).
 Stages are the logic cells between the launching and the capturing register.
 Skew is the launch clock's latency minus the capture clock's, which the path
-loses.
+loses. A path from or to a port shows none (``-``), since the latency on the
+port's side is that of the register that its budget counts from. Timed again
+with that rule on the rebuilt release 1.0 database (DEF 0bd20e16, run
+``grade_gap_2``), the ten lines came out as below.
 
 .. code-block:: text
 
