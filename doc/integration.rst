@@ -369,8 +369,10 @@ The block's drop is analysed with 16 um bump pads over its M9 straps, on one
 lattice of 25 um centred on the die, ten columns by six rows. VDD takes the
 sites in even columns and rows and VSS those in odd ones, so each net's bumps
 are 50 um apart, the two nets' arrays are offset by 25 um both ways, and each
-net has 15 bumps. The plan looks the same to both nets after a half turn, so
-both are fed alike (runs/bump_plan.rst).
+net has 15 bumps. The plan looks the same to both nets after a half turn, but
+the grid is not: at the east end of the west strip the VSS rails hang from
+one strap column over their last 4 um, against two for VDD, so VSS drops more
+there (runs/vss_drop.rst, and the plan's Power grid section).
 
 .. list-table::
    :header-rows: 1

@@ -376,8 +376,8 @@ eligible when its grant size is above zero:
 - grant size = min(D, quantum, limit space, window space), where the quantum is
   ``QUANTUM``.
 
-Each cycle in which the grant link can take a descriptor, the engine picks one
-eligible entry round-robin and issues its grant, adding the size to G and
+Each cycle in which the grant link can take a descriptor and ``CTRL.GRANT_HOLD``
+is 0, the engine picks one eligible entry round-robin and issues its grant, adding the size to G and
 taking it from D. The same sender can be granted on consecutive cycles. A grant
 of size 0 that a request asked for is sent from the entry's current G, and
 goes in the same round-robin order; if the entry is eligible by then, a normal
@@ -430,7 +430,9 @@ A configuration descriptor reads or writes one 64-bit location. Address bits
      - ``CTRL``
      - read/write
      - 0
-     - bit 0 ``ENABLE``: data and request-to-send descriptors are carried out
+     - bit 0 ``ENABLE``: data and request-to-send descriptors are carried
+       out; bit 1 ``GRANT_HOLD``: no grant of nonzero size is issued (release
+       1.2 grade database only, see Grant hold)
    * - 0x0001
      - ``QUANTUM``
      - read/write
@@ -476,6 +478,67 @@ A read therefore returns the current G and D. After the access, the sender is
 marked pending if the word's demand is nonzero, so a write that gives a sender
 demand leads to grants. Grants do not depend on ``ENABLE``. A write of a zero
 demand leaves a pending sender pending, and it is dropped at admission.
+
+Grant hold
+~~~~~~~~~~
+
+Software sets ``CTRL.GRANT_HOLD`` to stop credit grants while it changes the
+receive buffer pool, for example a sender's limit L or window base B in its
+state word, without losing data. While the bit is 1, no entry of the active
+set is picked, so no credit edge moves. Everything else goes on as usual:
+headers are taken and acknowledged at full rate, request-to-send descriptors
+change demand, configuration accesses are carried out, and senders are
+admitted, given up and written back.
+
+Grants of size 0 from the queue still leave during a hold, because they only
+repeat a credit edge. These are the grants that a request-to-send asks of a
+non-resident sender, and those owed by a sender whose entry is written back.
+Holding them would fill that queue and stop the intake, and with it the write
+that clears the bit. A grant of size 0 owed by a resident sender goes through
+the pick like any other grant, so it waits until the hold ends or until the
+sender is written back, whichever comes first.
+
+The hold does not make an entry ineligible. ``IDLE_LIMIT`` therefore gives up
+no entry because of a hold, while ``RESIDENCY_LIMIT`` keeps counting, so
+pending senders are admitted at the same rate as without a hold. When the bit
+is cleared, grants resume from the credit edges as they stand, as if the hold
+had not been: no grant is lost or repeated, and none goes beyond B + 64 or
+C + 4 x (L + 1) with B and L as they stand at the time of the grant. The order
+between senders after a hold is free, as in Grants.
+
+The bounds count from edge w, the clock edge at which the write of ``CTRL`` is
+carried out and the register takes its new value. This is not the edge at
+which the descriptor is accepted, because a write can wait at C1 for several
+cycles, for example behind a response that can't be queued while
+``ack_ready`` is low. Without a wait at C1, a write accepted at edge a is
+carried out at edge a + 2, and its response leaves as in Throughput and
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+   * - Hold set at edge w
+     - a grant of nonzero size can be taken into the link's two-entry output
+       buffer at edge w + 1 at the latest, and never later while the bit is 1
+   * - After edge w + 1
+     - at most two grants of nonzero size leave the link, both picked before
+       the hold (with ``gnt_ready`` high from edge w + 1, the last leaves by
+       edge w + 3)
+   * - Hold cleared at edge w
+     - the first grant of nonzero size can be taken into the output buffer at
+       edge w + 2 at the earliest, and leave at edge w + 3
+
+``ENABLE`` and ``GRANT_HOLD`` are independent, and one write sets both. With
+``ENABLE`` at 0 and ``GRANT_HOLD`` at 1, data and request-to-send descriptors
+are dropped and counted, no grant of nonzero size is issued, and only the
+size-0 grants owed by written-back entries leave. A read of ``CTRL`` returns
+both bits. A core reset clears both, so the engine starts without a hold.
+
+Only the 900 MHz grade's database of release 1.2 has ``GRANT_HOLD``. On
+release 1.0's database, its kit-update ECO and the grade as released at 1.1,
+bit 1 of ``CTRL`` is unused: a write of it does nothing and it reads 0.
 
 Ordering
 --------

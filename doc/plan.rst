@@ -496,6 +496,23 @@ Both are within the specification's 2.5% per rail. The block is flat, so its
 drop counts from the feed points down to the rails, and whatever the chip
 drops above the feed points adds to it.
 
+The two nets draw the same currents, but they don't see the same grid and
+bumps at the east end of the west strip. There the rows stop at 13.176 um
+against the halo of tracker macros 0 and 4, and the strip's third VSS strap
+(x = 13.16 um) has no rail stacks, because it runs past the row ends. The last
+4 um of each VSS rail therefore hangs from the stacks at x = 9.16 um, against
+2 um for VDD, while the nearest VSS bumps lie 25 um east. Sign-off's worst VSS
+pin is at that spot in both databases, and its drop follows the current drawn
+there (0.25 mW in release 1.0, 0.41 mW in the grade) rather than the block's
+power. That is why the grade's VSS came out at 1.87 % against an estimate of
+1.41 %. With those stacks added in a trial, VSS drops about 1.2 times VDD in
+both databases, from the bump sites alone, and the nets match when fed at the
+same sites (runs/vss_drop.rst). We therefore scale VDD with the block's power
+and take VSS as the larger of 1.2 times VDD and the west strip's spot, which
+on two databases is about 1.7 mV plus 28 mV per mW drawn in the strip's last
+4 um at y = 54 to 70 um. The grid is frozen in every delivered database; a
+later grid should give that strap its stacks.
+
 Timing budgets
 --------------
 
@@ -559,6 +576,19 @@ mean. The ``core_clk`` tree reaches 11,056 sinks through 1,147 buffers with
 22.4 ps of skew at SS, the ``dp_clk`` tree 1,154 sinks through 65 buffers with
 5.1 ps, and the SRAM clocks arrive within -40 to +14 ps of the mean
 (runs/clock_tree.rst).
+
+Where no tree net lies within the reach, the stage takes the nearest nets
+beyond it and logs it. This happened only in the grade's first build, at bank
+7's state SRAM, which sits at the band's south-east corner. Every ``core_clk``
+register within 60 um of its clock pin is behind a clock gate, so its taps
+are nets whose leaf buffers stand north of the band. In the grade as released
+the stage found four within reach, the nearest 54.7 um away (29.5 um in
+release 1.0), and hung the macro on ``clknet_leaf_135_core_clk`` through 57.6
+um of wire. Its clock arrives 3.9 ps before the register mean at SS and 0.8 ps
+after it at FF, and none of its slacks is the worst of the 16 macros, so the
+tap stands (runs/sram_clock_900.rst). A later rebuild should measure the reach
+from the nearest pin of each tree net rather than from its driver, because a
+leaf net's wire already runs to the clock gates in the channels.
 
 After the tree, every switching port gets a buffer of its own, and setup and
 hold are repaired at SS and FF in both modes, with 15 ps of hold margin for the
@@ -709,3 +739,75 @@ unit's clock and ``scan_en``, and the stitch stage puts them into the chains,
 so they shift and are tested like every other flop. The 168 cells cost about
 20 um2 of the core.
 
+
+The grant hold
+--------------
+
+``CTRL.GRANT_HOLD`` (Interface, Grant hold) comes after release 1.1 as a change
+in the metal layers of the grade's database, made with its spare cells. The
+released RTL stays as it is, and the change is a patch in eco/ that make
+applies to a copy of the RTL, the reference model and the testbench. Release
+1.0's two databases and the grade at 1.1 are built from the unpatched copy.
+
+The hold acts on the pick and nowhere else. The output stage already lowers
+``pick_enable`` when its skid buffer is full or a size-0 grant is queued, and
+the hold joins that term. With ``pick_enable`` low no entry sees a pick, so no
+credit edge or round-robin pointer moves, while the size-0 queue, the entries'
+eligibility, their idle and residency counts and every scheduler op carry on
+unchanged. An eligible entry refreshes its idle deadline, so a held entry is
+never given up as idle.
+
+Exactly two registers lie on the hold's path, and the equivalence check at
+sign-off compares them register for register, so they are fixed here, ahead of
+the RTL and the layout:
+
+============================== ========================= ===========================================
+Register                       Loads                     Placed near
+============================== ========================= ===========================================
+``u_intake.grant_hold``        the write of CTRL bit 1   the configuration decode at C1
+``u_grant_sched.grant_hold_q`` ``grant_hold``, each cycle the grant output stage and its pick enable
+============================== ========================= ===========================================
+
+Both reset to 0 with the core reset. The second register takes the wire
+between the intake and the scheduler off the pick, which lies on the grade's
+worst paths (the grant link's ready into its skid buffer, +60.1 ps in run
+release_2). With a write carried out at edge w, the intake's register is 1
+after edge w, the scheduler's after edge w + 1, and the last pick that can
+still happen is the one taken into the output buffer at edge w + 1. The
+output buffer holds two grants, which gives the bounds in the interface.
+
+A read of ``CTRL`` returns the intake's register, so it shows a write from
+the next descriptor on, one cycle before the pick sees it.
+
+The change in the metal layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch (eco/grant_hold_me1.txt) gives nine spare cells of two groups their
+functions by new connections, and ``make me1 GRADE=900`` applies it to the
+grade's routed database as released at 1.1 and routes only the nets whose
+pins changed. No cell is added, removed, moved or resized, so the base layers
+stay as they are, and the router's top signal layer is M7, below the supply
+layers.
+
+The intake's register is the scan flop of group 8, about 18 um from the CTRL
+decode. Its QN holds the inverse of the bit, so the next state is built in
+three gates from the decode's existing write-enable pair, the write data's QN
+and a nearby copy of the synchronized reset: an OAI22 selects the data or the
+held value, a NAND2 with ``rst_n`` clears it, and an inverter drives D. A NOR2
+and an inverter of the same group give the read path ``~(select[0] & hold)``,
+which replaces the second, duplicate copy of a product term on the read
+multiplexer's AO32, so the existing gate takes the new bit with no change of
+cell.
+
+The scheduler's register is the scan flop of group 1, 16 um from the grant
+output stage. A NOR2 with the active-high reset net beside it forms its next
+state. Synthesis built ``~pick_enable`` as an OR2 of ``~skid_room`` and an
+inverted ``count == 0``. A spare NAND2 of ``count == 0`` and the register's QN
+takes the place of that inverter, so the OR2 gives ``~pick_allowed``. The
+skid buffer's push term is the one place where synthesis drew on
+``skid_room`` directly, because with the released RTL a pick implies room. It
+now reads ``~pick_allowed`` instead, with no new cell.
+
+Every spare flop keeps its clock, scan enable and place in its chain, since
+only D changes and QN gains functional loads. The spare gates used stay
+dont-touch. Groups 0, 2 to 7 and 9 to 11 are untouched.

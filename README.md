@@ -119,7 +119,11 @@ Open, or known weaknesses:
   synchronizer (+20.4 ps, +9.8 ps at the raised RC) behind hold buffers. The
   grade's constraints do not, and its reset paths have over 120 ps.
 - The grade's VSS drop (1.872%) is higher than the plan's estimate of about
-  1.41%, at a cell between two VSS bumps in the west strip's reach.
+  1.41%. Its worst point is the east end of the west strip, where the grid's
+  third VSS strap got no rail stacks, so the VSS rails hang from one column
+  there, and the grade draws 64% more current at that spot
+  ([runs/vss_drop.rst](runs/vss_drop.rst)). The grid is frozen in every
+  delivered database.
 - The grade's skew at the `core_clk` port registers is 41.4 ps against a
   limit of 55.5 ps at SS, less margin than release 1.0's 17.1 ps of 62.5.
 - Lines 259 and 260 of the grant scheduler are not covered: a request about
