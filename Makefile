@@ -53,6 +53,10 @@ $(eval $(call stage,place,place,$(FLOW_DIR)/scan_swap/$(DESIGN).odb,$(FLOW_DIR)/
 $(eval $(call stage,scan_stitch,scan_stitch,$(FLOW_DIR)/place/$(DESIGN).odb))
 $(eval $(call stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch/$(DESIGN).odb))
 
+# Files that a stage writes beside its database
+$(FLOW_DIR)/floorplan/floorplan.txt: $(FLOW_DIR)/floorplan/$(DESIGN).odb ;
+$(FLOW_DIR)/detail_place/$(DESIGN).def: $(FLOW_DIR)/detail_place/$(DESIGN).odb ;
+
 # The pass-through routed globally on its own, and the static drop of the grid
 $(eval $(call stage,pt_route,pt_route,$(FLOW_DIR)/detail_place/$(DESIGN).odb,,pt_route.txt))
 $(FLOW_DIR)/ir/ir.txt: private export STAGE_LIBS = $(TYPICAL_LIBS)
@@ -126,7 +130,7 @@ scratch:
 # Continuous integration, the README's test command: the bench and mutants on
 # the RTL, the flow through placement with its checks, and the own checks seen
 # failing on their bad inputs
-CI_STEPS = function gates flow self-test
+CI_STEPS = function function-grant-hold gates flow self-test
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -136,6 +140,8 @@ ci:
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+ci-function-grant-hold: me1-source
+	signoff run signoff/$(DESIGN)_900_me1.toml --only lock,design,bench --out build/ci/function_grant_hold
 ci-gates: check-gate-clocks
 ci-self-test: test-check-floorplan test-kit-update test-own-checks
 
@@ -146,6 +152,7 @@ include flow/views.mk
 include flow/kit_update.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/me1.mk
 
 # The README's pictures (committed, made here): the floorplan from the final
 # DEF, and the routed layout from the GDS
@@ -154,42 +161,52 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 	python3 flow/image_routed.py --gds $(FLOW_DIR)/final/$(DESIGN).gds --out doc/layout_routed$(if $(GRADE),_$(GRADE)).png --width 600
 
 # The whole sign-off from a clean checkout: release 1.0's database and its
-# kit-update ECO, and the 900 MHz grade, each with its views. The two builds
-# run side by side once the kit update's files are made. Each database is then
-# signed off in a run of its own, with the own checks on its netlist: release
-# 1.0's two one after the other, beside the grade's, whose constraint audit
-# is the longest part. Each lane logs to build/signoff_LANE.log, and a failure
-# in one part stops no other.
-SIGNOFF_JOBS = 7
+# kit-update ECO, the 900 MHz grade as released at 1.1, and the grade with the
+# grant hold made in its metal layers, each with its views. The two builds run
+# side by side once the kit update's files are made, the grade's ECO after the
+# grade. Each database is then signed off in a run of its own, with the own
+# checks on its netlist, in three lanes: release 1.0's two one after the other,
+# beside the grade's and the grade ECO's, whose constraint audits are the
+# longest parts. Each lane logs to build/signoff_LANE.log, and a failure in one
+# part stops no other.
+SIGNOFF_JOBS = 5
 GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
-SIGNOFF_LANES = release_1.0 grade_900
+ME1_CHECKS = CHECK_NETLIST=build/flow_900/me1/final/$(DESIGN).v NETLIST=build/flow_900/me1/synth/$(DESIGN).v \
+  XPROP_RTL="$(ME1_RTL)" ECO_DEF=build/flow_900/me1/final/$(DESIGN).def ECO_NETLIST=build/flow_900/me1/final/$(DESIGN).v \
+  ECO_RELEASE_DEF=build/flow_900/final/$(DESIGN).def ECO_NAME=grade_me1
+SIGNOFF_LANES = release_1.0 grade_900 grade_900_me1
 .PHONY: signoff-builds build-release build-900 $(addprefix signoff-,$(SIGNOFF_LANES))
 signoff:
 	$(MAKE) --no-print-directory kit-files
 	$(MAKE) --no-print-directory -j2 signoff-builds
-	@status=0; $(MAKE) --no-print-directory -j2 -k $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
+	@status=0; $(MAKE) --no-print-directory -j3 -k $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
 	for lane in $(SIGNOFF_LANES); do echo "== $$lane"; \
-	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed)' build/signoff_$$lane.log; done; \
+	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed)' build/signoff_$$lane.log; done; \
 	exit $$status
 signoff-builds: build-release build-900
-# Each build runs its own stages one at a time: a stage's report is a file
-# of its stamp rules that only the stage before it makes
 build-release:
-	$(MAKE) --no-print-directory -j1 final views eco eco-views
+	$(MAKE) --no-print-directory final views eco eco-views
 build-900:
-	$(MAKE) --no-print-directory -j1 GRADE=900 final views design
+	$(MAKE) --no-print-directory GRADE=900 final views design me1 me1-views
 signoff-release_1.0:
 	@status=0; { \
 	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -j1 own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
 	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
 	} > build/signoff_release_1.0.log 2>&1; exit $$status
 signoff-grade_900:
 	@status=0; { \
 	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -j1 own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
+	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
 	  OWN_CHECKS="$(OWN_CHECKS) eco-banned" || status=1; \
 	} > build/signoff_grade_900.log 2>&1; exit $$status
+signoff-grade_900_me1:
+	@status=0; { \
+	signoff run signoff/$(DESIGN)_900_me1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900_me1 $(ME1_CHECKS) \
+	  OWN_CHECKS="$(OWN_CHECKS) eco-banned grant-hold" || status=1; \
+	$(MAKE) --no-print-directory GRADE=900 CHECK_DIR=build/checks/900_me1 test-check-grant-hold || status=1; \
+	} > build/signoff_grade_900_me1.log 2>&1; exit $$status

@@ -246,3 +246,30 @@ test-bench-grant-drop: $(CELL_MODELS)
 	  $(call expect_failure,grant,$(TEST_DIR)/grant_drop_bad.log,tests/cases/grant_drop_bad/expected.txt)
 
 test-own-checks: test-check-gate-clocks test-bench-grant-drop
+
+# The grant hold's bench runs on a routed netlist, with the patched bench and
+# model. They pass on the database that has the hold, and test-check-grant-hold
+# sees them fail on the grade's netlist as released at 1.1, which lacks it.
+HOLD_DIR = $(CHECK_DIR)/grant_hold
+HOLD_NETLIST = $(CHECK_NETLIST)
+HOLD_BENCH = $(addprefix $(ME1_SRC)/,$(BENCH_FILES))
+HOLD_SECONDS = 900
+.PHONY: check-grant-hold test-check-grant-hold
+check-grant-hold: $(CELL_MODELS) $(ME1_SRC)/applied
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@$(call check_inputs,grant_hold,$(HOLD_NETLIST) $(HOLD_BENCH))
+	@printf '%s\n' $(SIM_MODELS) $(HOLD_NETLIST) $(HOLD_BENCH) > $(HOLD_DIR)/files.f
+	@failed=0; runs=0; for run in $(subst $(comma), ,$(subst $(space),@,$(ME1_TESTS))); do \
+	  run=$$(echo $$run | tr '@' ' '); runs=$$((runs + 1)); log=$(HOLD_DIR)/run_$$runs.log; \
+	  if $(call simulate,$(HOLD_DIR)/files.f,rce_tb,$$log,$(HOLD_SECONDS),$(CHECK_THREADS),$$run +period_ns=$(ME1_PERIOD_NS)) \
+	    && grep -qx 'BENCH PASS' $$log; then echo "$$run: BENCH PASS"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m3 -i 'error' $$log | tr '\n' ' ')"; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESULT grant_hold PASS $$runs hold runs on $(HOLD_NETLIST)"; \
+	else echo "RESULT grant_hold FAIL $$failed of $$runs hold runs on $(HOLD_NETLIST)"; exit 1; fi
+
+test-check-grant-hold: $(CELL_MODELS)
+	@mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory check-grant-hold HOLD_NETLIST=build/flow_900/final/$(DESIGN).v \
+	  HOLD_DIR=$(TEST_DIR)/grant_hold_released > $(TEST_DIR)/grant_hold_released.log 2>&1; status=$$?; \
+	  $(call expect_failure,grant-hold,$(TEST_DIR)/grant_hold_released.log,tests/cases/grant_hold_released/expected.txt)

@@ -1,5 +1,7 @@
 # Sign-off settings that every database of the block rce shares
-patience = 3
+# Time-outs five times the tools' own: the bench of the grant hold compiles to
+# about 31 MB of C++, and make signoff builds three benches at once
+patience = 5
 
 # Memories
 [[macro]]
