@@ -255,7 +255,7 @@ HOLD_NETLIST = $(CHECK_NETLIST)
 HOLD_BENCH = $(addprefix $(ME1_SRC)/,$(BENCH_FILES))
 HOLD_SECONDS = 900
 .PHONY: check-grant-hold test-check-grant-hold
-check-grant-hold: $(CELL_MODELS) $(ME1_SRC)/applied
+check-grant-hold: $(CELL_MODELS) me1-source
 	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
 	@$(call check_inputs,grant_hold,$(HOLD_NETLIST) $(HOLD_BENCH))
 	@printf '%s\n' $(SIM_MODELS) $(HOLD_NETLIST) $(HOLD_BENCH) > $(HOLD_DIR)/files.f
