@@ -11,13 +11,15 @@ registers and resets are specified in *Interface of the receive reliability
 engine*, called the interface page below, and its design in *Plan of the
 receive reliability engine*.
 
-Three databases are delivered. The release database is release 1.0's, the
+Four databases are delivered. The release database is release 1.0's, the
 one that ``make final`` builds and that sign-off signed off. The ECO database
 is the release database after the late kit update, closed by ECO (``make
 eco``) and signed off again at the raised wire capacitance. The 900 MHz grade
 is a new database of the same RTL with ``core_clk`` at 1.111 ns, built on the
-updated kit (see The 900 MHz grade). A chip at 800 MHz takes the ECO
-database, and one at 900 MHz the grade, in the same place. The README names
+updated kit (see The 900 MHz grade). The grade with the grant hold is the
+grade changed in its metal layers alone for release 1.2 (see Release 1.2).
+A chip at 800 MHz takes the ECO database, and one at 900 MHz the grade with
+the grant hold, in the same place. The README names
 the run and commit behind each figure, and runs/ holds the records.
 
 Views
@@ -25,8 +27,9 @@ Views
 
 ``make views`` collects the hand-off views of the release database in
 ``build/flow/views/``, ``make eco-views`` those of the ECO database in
-``build/flow/eco/views/``, and ``make views GRADE=900`` those of the grade in
-``build/flow_900/views/``. Each writes the abstract, the parasitics and the
+``build/flow/eco/views/``, ``make views GRADE=900`` those of the grade in
+``build/flow_900/views/``, and ``make me1-views GRADE=900`` those of the grade
+with the grant hold in ``build/flow_900/me1/views/``. Each writes the abstract, the parasitics and the
 timing models from the final database, and copy the netlist, the GDS, the
 constraints and the pass-through pin order beside them. Each fails when a
 file is missing or empty, or when a fresh OpenROAD session cannot read the
@@ -597,6 +600,51 @@ The centres are where the placement stage put each group
 (``build/flow_900/place/spares.txt``), before legalizing moved each cell to
 the nearest free site.
 
+Release 1.2: the grant hold
+---------------------------
+
+Release 1.2 adds a fourth database, the grade with ``CTRL.GRANT_HOLD``, made
+in the metal layers of the grade as released at 1.1 (``make me1 GRADE=900``,
+in ``build/flow_900/me1/``) and signed off by signoff/rce_900_me1.toml. A
+chip that took the grade at 1.1 takes it with no change to its base layers,
+its place, its pins or its supply: sign-off's frozen check holds ports, pin
+shapes, pin order, outline, clock tree, every cell in its place and the
+supply layers M8, M9, V7 and V8 to the grade's final DEF at 1.1. Its views
+come from ``make me1-views GRADE=900`` in ``build/flow_900/me1/views/``, the
+same set as the grade's.
+
+``CTRL`` bit 1, ``GRANT_HOLD``, stops every grant of nonzero size while it is
+1, and grants resume from the credit edges as they stand when it is cleared
+(the interface page's section Grant hold). With the write carried out at edge
+w, the last grant of nonzero size is taken into the output buffer at edge
+w + 1, at most two leave after it, and after a clear the first can leave at
+edge w + 3. Size-0 grants from the queue still leave during a hold.
+
+.. list-table:: Which database has the bit
+   :header-rows: 1
+
+   * - Database
+     - ``CTRL`` bit 1
+   * - Release 1.0, its kit-update ECO, the grade as released at 1.1
+     - unused: a write does nothing and it reads 0
+   * - The grade from release 1.2 on
+     - ``GRANT_HOLD``
+
+What differs from the grade at 1.1:
+
+- Nine spare cells have functions: group 8 (intake) holds the bit in its
+  first scan flop with an OAI22, a NAND2, a NOR2 and two inverters, and group
+  1 (grant scheduler) its copy at the scheduler in its first scan flop with a
+  NOR2 and a NAND2. 159 spare cells are left, every cell of groups 0, 2 to 7
+  and 9 to 11 among them (runs/grant_hold_me1.rst).
+- 22 nets are new or rerouted, with 579 um of wire where they had 357; no
+  other net moved.
+- Both flops keep their place in their scan chains, so the chains and their
+  order are the grade's.
+- The netlist differs from the grade's only in those connections; every cell
+  name is the grade's, and the two new registers are the spare flops
+  ``spare_8_11`` and ``spare_1_11``.
+
 Timing views and corners
 ------------------------
 
@@ -643,6 +691,6 @@ Known limits
 - The drop assumes the bump plan above and ideal supplies at the feed points.
 - Release 1.0's database and its ECO have no spare cells, so a logic fix after
   tape-out needs every layer. The 900 MHz grade has spare cells (see The
-  900 MHz grade).
+  900 MHz grade), of which release 1.2 uses nine.
 - No ATPG and no at-speed test have been run; the scan chains are checked by a
   flush simulation only.
