@@ -140,7 +140,7 @@ ci:
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-ci-function-grant-hold: me1-source
+ci-function-grant-hold: me1-source kit-files
 	signoff run signoff/$(DESIGN)_900_me1.toml --only lock,design,bench --out build/ci/function_grant_hold
 ci-gates: check-gate-clocks
 ci-self-test: test-check-floorplan test-kit-update test-own-checks
