@@ -165,25 +165,29 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # grant hold made in its metal layers, each with its views. The two builds run
 # side by side once the kit update's files are made, the grade's ECO after the
 # grade. Each database is then signed off in a run of its own, with the own
-# checks on its netlist, in three lanes: release 1.0's two one after the other,
-# beside the grade's and the grade ECO's, whose constraint audits are the
-# longest parts. Each lane logs to build/signoff_LANE.log, and a failure in one
-# part stops no other.
-SIGNOFF_JOBS = 5
+# checks on its netlist, in two lanes of two runs, each lane with one of the
+# grade's databases, whose constraint audits are the longest parts. A run
+# holds about 15 GB, so two at a time is what the machine takes. Each lane
+# logs to build/signoff_LANE.log, and a failure in one part stops no other.
+SIGNOFF_JOBS = 7
 GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
-ME1_CHECKS = CHECK_NETLIST=build/flow_900/me1/final/$(DESIGN).v NETLIST=build/flow_900/me1/synth/$(DESIGN).v \
+ME1_CHECKS = CHECK_NETLIST=build/flow_900/me1/final/$(DESIGN).v XPROP_NETLIST=build/flow_900/me1/synth/$(DESIGN).v \
   XPROP_RTL="$(ME1_RTL)" ECO_DEF=build/flow_900/me1/final/$(DESIGN).def ECO_NETLIST=build/flow_900/me1/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow_900/final/$(DESIGN).def ECO_NAME=grade_me1
-SIGNOFF_LANES = release_1.0 grade_900 grade_900_me1
-.PHONY: signoff-builds build-release build-900 $(addprefix signoff-,$(SIGNOFF_LANES))
+SIGNOFF_LANES = release_1.0,grade_900_me1 grade_900,release_1.0_eco
+.PHONY: signoff-builds build-release build-900 signoff-release_1.0 signoff-release_1.0_eco signoff-grade_900 \
+  signoff-grade_900_me1
 signoff:
 	$(MAKE) --no-print-directory kit-files
 	$(MAKE) --no-print-directory -j2 signoff-builds
-	@status=0; $(MAKE) --no-print-directory -j3 -k $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
-	for lane in $(SIGNOFF_LANES); do echo "== $$lane"; \
-	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed)' build/signoff_$$lane.log; done; \
+	@status=0; $(MAKE) --no-print-directory -j2 -k $(addprefix signoff-lane-,$(SIGNOFF_LANES)) || status=1; \
+	for part in release_1.0 release_1.0_eco grade_900 grade_900_me1; do echo "== $$part"; \
+	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed)' build/signoff_$$part.log; done; \
 	exit $$status
+signoff-lane-%:
+	@status=0; for part in $(subst $(comma), ,$*); do \
+	  $(MAKE) --no-print-directory signoff-$$part || status=1; done; exit $$status
 signoff-builds: build-release build-900
 build-release:
 	$(MAKE) --no-print-directory final views eco eco-views
@@ -193,10 +197,13 @@ signoff-release_1.0:
 	@status=0; { \
 	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	} > build/signoff_release_1.0.log 2>&1; exit $$status
+signoff-release_1.0_eco:
+	@status=0; { \
 	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
 	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
-	} > build/signoff_release_1.0.log 2>&1; exit $$status
+	} > build/signoff_release_1.0_eco.log 2>&1; exit $$status
 signoff-grade_900:
 	@status=0; { \
 	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \

@@ -47,7 +47,8 @@ XPROP_BENCH = tb/rce_xprop_tb.sv
 XPROP_RUNS = rtl synthesized layout
 XPROP_RTL = $(RTL_FILES)
 xprop_files_rtl = $(XPROP_RTL)
-xprop_files_synthesized = $(NETLIST)
+XPROP_NETLIST = $(NETLIST)
+xprop_files_synthesized = $(XPROP_NETLIST)
 xprop_files_layout = $(CHECK_NETLIST)
 check-xprop: $(CELL_MODELS)
 	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)

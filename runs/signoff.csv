@@ -37,6 +37,25 @@ rce_900,setup_slack_ns,0.06014
 rce_900,synth_cells,53788
 rce_900,timed_endpoints,53406
 rce_900,wire_length_um,799283
+rce_900_me1,bench_grants_per_kcycle,1000
+rce_900_me1,bench_headers_per_kcycle,999
+rce_900_me1,bench_single_headers_per_kcycle,440
+rce_900_me1,bench_single_loop_cycles_x10,91
+rce_900_me1,bench_workload_window_from_ns,8992
+rce_900_me1,bench_workload_window_to_ns,11216
+rce_900_me1,cell_area_um2,10807.8
+rce_900_me1,core_area_um2,35860.2
+rce_900_me1,die_area_um2,37550.4
+rce_900_me1,excepted_endpoints,8
+rce_900_me1,exceptions,8
+rce_900_me1,hold_slack_ns,0.015285
+rce_900_me1,max_delays_ns,12.111
+rce_900_me1,period_ns,1.111
+rce_900_me1,power_mw,62.2774
+rce_900_me1,setup_slack_ns,0.060771
+rce_900_me1,synth_cells,53718
+rce_900_me1,timed_endpoints,53410
+rce_900_me1,wire_length_um,799505
 rce_eco,bench_grants_per_kcycle,1000
 rce_eco,bench_headers_per_kcycle,999
 rce_eco,bench_single_headers_per_kcycle,440
