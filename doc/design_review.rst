@@ -345,3 +345,119 @@ faults below.
        spread by unit, inputs tied, the flops in the chains (the plan's
        section Spare cells gives the reason and the mix).
      - doc/plan.rst, doc/integration.rst; sign-off of rce_900 in release_2
+
+Review of the grant hold
+------------------------
+
+The change request for ``CTRL.GRANT_HOLD`` was read before the specification
+was written, and five cases were found and fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Size-0 grants come from their own queue, not from the pick. Holding
+       them would fill that queue, which stops the intake, and with it the
+       write that clears the bit.
+     - high
+     - The hold stops the pick only. Queued size-0 grants (a non-resident
+       sender's repeated request, an eviction's owed grant) leave during a
+       hold; a resident sender's owed size-0 grant goes through the pick and
+       waits for the end of the hold or for the sender's write-back.
+     - bench run ``hold_zero``
+   * - A write can wait at C1 behind a blocked response, so a bound counted
+       from the descriptor's acceptance can't be tested.
+     - medium
+     - The bounds count from edge w, at which the write is carried out; the
+       interface page gives w = a + 2 without a wait.
+     - bench run ``hold_blocked`` (``ack_ready`` low while the write waits)
+   * - With every entry resident and senders pending, a pause of residency
+       during the hold would stop admission.
+     - high
+     - Residency keeps counting, and a held entry stays eligible, so
+       ``IDLE_LIMIT`` gives up no entry because of the hold.
+     - bench runs ``hold_limits`` and ``hold_idle``
+   * - A state-word write during the hold moves the sender out of its entry,
+       so the order of grants after the hold can't be the one before it.
+     - low
+     - The order between senders stays free, as the interface page's Grants
+       section says; per sender, credit edges still rise in order.
+     - bench run ``hold_state_write``
+   * - Sign-off's equivalence is exact to the cycle, so the number of
+       registers on the hold's path can't be chosen at layout.
+     - high
+     - The plan fixes two registers (the intake's CTRL bit and a copy at the
+       scheduler) before the RTL was written, and the metal change uses
+       exactly two spare flops.
+     - sign-off's equiv and rtl checks of rce_900_me1
+
+Review of release 1.1
+---------------------
+
+A reading of release 1.1 at d33476c found the faults below, and the bench of
+the grant hold found one more in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ``make signoff`` ran each build with ``-j1`` to hide a missing rule:
+       the pdn and place stages stamp ``floorplan/floorplan.txt``, which no
+       rule names, so a parallel make could not find it.
+     - low
+     - The floorplan report and the placed DEF get empty rules on the stage
+       that writes them, and the builds run their stages as make orders
+       them.
+     - Makefile; the builds of this session (``make -j2 signoff-builds``,
+       all four databases)
+   * - The path summary's skew column on port paths subtracted the budget's
+       reference latency (``gnt_ready`` into ``skid_count_q[1]``: 70.7 ps,
+       which means nothing).
+     - low
+     - Port paths print ``-``, as the file's header says. The grade-gap
+       table was timed again with the rule (run ``grade_gap_2``) and came
+       out the same, since none of its ten paths is a port path with
+       latencies.
+     - flow/path_summary.py; runs/grade_gap.rst
+   * - The clock tree stage's fallback took a net beyond the 60 um reach of
+       bank 7's state SRAM clock pin.
+     - low
+     - The fallback acted only in the grade's first build (``grade_try0``).
+       In the grade as released, four nets lie within reach and the macro
+       hangs on ``clknet_leaf_135_core_clk`` through 57.6 um of wire,
+       arriving 3.9 ps before the register mean at SS, with none of the
+       macros' worst slacks. The tap stands; a later rebuild should measure
+       the reach from each net's nearest pin.
+     - runs/sram_clock_900.rst; doc/plan.rst, Clock tree and routing
+   * - VSS drops more than VDD in both databases (1.241 against 0.934 %, and
+       1.872 against 0.988 % in the grade, estimate 1.41 %) on a bump plan
+       said to feed both alike.
+     - medium
+     - The grid's third VSS strap in the west strip has no rail stacks, so
+       VSS rails hang from one column over their last 4 um, and the nearest
+       VSS bumps are 25 um east. The drop there follows the current drawn at
+       that spot, which rose 64 % in the grade. The grid is frozen in every
+       delivered database; the plan now estimates VSS as the larger of 1.2
+       times VDD and that spot.
+     - runs/vss_drop.rst (sign-off ``--only ir`` on both databases, stack
+       and feed-site trials); doc/plan.rst, Power grid
+   * - An entry that owes a size-0 grant counts as eligible in the RTL
+       (``eligible = ... | owed_q``), while the interface page defines
+       eligibility by a grant size above zero. Under a hold, such an entry
+       is never given up as idle, so its size-0 grant waits for the clear
+       and a pending sender waits with it.
+     - medium
+     - Open. The RTL is the released one and the specification must say
+       which is meant; the bench test ``hold_owed_idle`` stays in as a
+       listed miss, outside the runs that sign-off takes. The same gap may
+       exist without a hold while ``gnt_ready`` stays low longer than
+       ``IDLE_LIMIT``; that was not tested.
+     - bench run ``hold_owed_idle`` (fails on the patched RTL)
