@@ -165,3 +165,12 @@ kept (runs/signoff.csv); the drop figures were not kept.
 
 What was not run: a ``--release`` run that finished, and the ``make
 signoff`` of all four databases from a clean checkout.
+
+Views
+-----
+
+``make me1-views GRADE=900`` wrote the database's views in
+``build/flow_900/me1/views/`` (abstract, SPEF at SS, TT and FF at the raised
+RC, Liberty per mode and corner, both SDCs, netlist, GDS, pass-through pin
+order) and read every one back in a fresh session ("views: every view read
+back"). They were not compared with the grade's views at 1.1.
