@@ -65,7 +65,7 @@ Every figure is from run `release_2` at 10f4d31 unless another run is named;
 the runs are described in [runs/](runs/) and listed in `runs/runs.csv`.
 Figures are sign-off's unless marked "flow" or "own check".
 
-| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; runs `so_me1_full`, `so_me1_rec`) |
+| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; runs `so_me1_full`, layout as committed in aec4c53, and `so_me1_rec`, bench at 7f0fe2a; own checks at 7f0fe2a) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
 | Setup, SS, both modes | met | +20.4 ps (dp_rst_n into its synchronizer); core_clk +79.4 ps, dp_clk +151.6 ps | +9.8 ps (dp_rst_n into its synchronizer); core_clk +61.0 ps, dp_clk +134.8 ps | +60.1 ps (gnt_ready into its skid buffer); dp_clk +157.8 ps, reset pins +121.6 ps | +60.8 ps (gnt_ready into its skid buffer) |
