@@ -33,3 +33,5 @@ me1_try1,patched copy,metal-only ECO route (37 nets rerouted of 22 touched),7949
 me1_try8,patched copy,metal-only ECO route (22 nets rerouted of 22 touched),79491,12234,10959.5,237.330 x 158.220,,59.2 (final stage),0.0,,,15.8,,0,,,0,8.0,grant_hold_me1.rst
 so_me1_full,patched copy,sign-off of rce_900_me1 (whole; --record; FAIL on bench build stopped from outside and goals),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,,,0,8.6,grant_hold_me1.rst
 so_me1_rec,patched copy,sign-off of rce_900_me1 (--only design bench goals; --record; bench PASS),,,,,,,,,,,,,,,,,grant_hold_me1.rst
+release_3/rce,bfb59da,sign-off PASS --release (make signoff at 4dd6158),72239,12210,10603,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,0,0.934,1.241,2.88,6.9,release_3.rst
+release_3/rce_900,bfb59da,grade sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 4dd6158),74291,12234,10808,237.330 x 158.220,,60.1 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_3.rst

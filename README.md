@@ -33,11 +33,12 @@ same RTL; the fourth from that RTL with the grant hold patched in:
 every sign-off check, but over two runs rather than one: the whole run
 `so_me1_full` (27 passed; its bench build was stopped by another process on
 the machine, which failed bench and the goals that read its figures) and
-`so_me1_rec` (`--only design,bench,goals`, passed). A `--release` run of it
-and the one `make signoff` of all four databases from a clean checkout have
-not completed; `make signoff` now runs them in two lanes of two runs, since
-one run holds about 15 GB, and takes about three hours. See
-[runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
+`so_me1_rec` (`--only design,bench,goals`, passed). The one `make signoff`
+of all four databases in a fresh clone of 4dd6158 (run `release_3`,
+[runs/release_3.rst](runs/release_3.rst)) gave SIGNOFF PASS with `--release`
+for release 1.0 and the grade at 1.1, with their own checks passing; its runs
+of the grant hold's database and of the kit-update ECO had not ended when
+this was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
 
 **Release 1.1 is commit 10f4d31.** One `make signoff` in a fresh clone of
 10f4d31 with an empty `build/` (run `release_2`,
