@@ -18,12 +18,15 @@ lane, the grade at 1.1 and then the kit-update ECO in the other.
    4 passed, 0 failed                      (own checks, release 1.0)
    SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
    5 passed, 0 failed                      (own checks and zero banned instances)
+   SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   7 passed, 0 failed                      (own checks and the ECO's targets)
 
 Both runs began at 14:42. Release 1.0's ended at 16:17 and the grade's at
 17:38: the grade's constraint audits ended 168 minutes into its run, with the
-audits of three runs sharing the machine. The runs of the grant hold's
-database (started 16:17) and of the kit-update ECO (started 17:38) had not
-ended when this was written; their results are not recorded here.
+audits of three runs sharing the machine. The kit-update ECO's run
+began at 17:38 and ended at 18:57. The run of the grant hold's database
+(started 16:17) had not ended when this was written; its result is not
+recorded here.
 
 Every database came out byte for byte as built in the work tree before the
 run (MD5, first eight digits):
@@ -61,11 +64,12 @@ Figures
 From each run's ``report.json`` and ``ir/NET.log``; the own checks' SLVT
 share from ``build/checks/``.
 
-Release 1.0 and the grade came out with release_2's figures to the last
+Release 1.0, the ECO and the grade came out with release_2's figures to the last
 digit printed: setup +20.4 and +60.1 ps at SS, hold +14.8 and +15.3 ps at FF,
 power 56.5 and 62.3 mW, drop on VDD 0.93 and 0.99 % and on VSS 1.24 and
 1.87 %, skew at the ``core_clk`` port registers 28.2 and 41.4 ps, SLVT 6.9
-and 8.6 %.
+and 8.6 %. The ECO's are +9.8 ps, +14.9 ps, 57.1 mW and 7.3 % SLVT, with
+6.71 % of standard cells changed and none moved.
 
 Layout
 ------

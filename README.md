@@ -36,9 +36,9 @@ the machine, which failed bench and the goals that read its figures) and
 `so_me1_rec` (`--only design,bench,goals`, passed). The one `make signoff`
 of all four databases in a fresh clone of 4dd6158 (run `release_3`,
 [runs/release_3.rst](runs/release_3.rst)) gave SIGNOFF PASS with `--release`
-for release 1.0 and the grade at 1.1, with their own checks passing; its runs
-of the grant hold's database and of the kit-update ECO had not ended when
-this was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
+for release 1.0, its kit-update ECO and the grade at 1.1, with their own
+checks passing; its run of the grant hold's database had not ended when this
+was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
 
 **Release 1.1 is commit 10f4d31.** One `make signoff` in a fresh clone of
 10f4d31 with an empty `build/` (run `release_2`,
