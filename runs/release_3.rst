@@ -20,13 +20,15 @@ lane, the grade at 1.1 and then the kit-update ECO in the other.
    5 passed, 0 failed                      (own checks and zero banned instances)
    SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    7 passed, 0 failed                      (own checks and the ECO's targets)
+   SIGNOFF PASS rce_900_me1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both runs began at 14:42. Release 1.0's ended at 16:17 and the grade's at
 17:38: the grade's constraint audits ended 168 minutes into its run, with the
 audits of three runs sharing the machine. The kit-update ECO's run
 began at 17:38 and ended at 18:57. The run of the grant hold's database
-(started 16:17) had not ended when this was written; its result is not
-recorded here.
+(started 16:17) gave SIGNOFF PASS at 19:18, its constraint audits having
+ended 178 minutes into it; its own checks were still running when this was
+written, so release 1.2 is not declared here.
 
 Every database came out byte for byte as built in the work tree before the
 run (MD5, first eight digits):

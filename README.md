@@ -37,8 +37,8 @@ the machine, which failed bench and the goals that read its figures) and
 of all four databases in a fresh clone of 4dd6158 (run `release_3`,
 [runs/release_3.rst](runs/release_3.rst)) gave SIGNOFF PASS with `--release`
 for release 1.0, its kit-update ECO and the grade at 1.1, with their own
-checks passing; its run of the grant hold's database had not ended when this
-was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
+checks passing, and for the grant hold's database, whose own checks were
+still running when this was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
 
 **Release 1.1 is commit 10f4d31.** One `make signoff` in a fresh clone of
 10f4d31 with an empty `build/` (run `release_2`,
