@@ -416,8 +416,8 @@ the grant hold found one more in the specification.
      - The floorplan report and the placed DEF get empty rules on the stage
        that writes them, and the builds run their stages as make orders
        them.
-     - Makefile; the builds of this session (``make -j2 signoff-builds``,
-       all four databases)
+     - Makefile; run ``release_3`` (``make -j2 signoff-builds`` in a fresh
+       clone, all four databases built byte for byte as before)
    * - The path summary's skew column on port paths subtracted the budget's
        reference latency (``gnt_ready`` into ``skid_count_q[1]``: 70.7 ps,
        which means nothing).

@@ -644,6 +644,10 @@ What differs from the grade at 1.1:
 - The netlist differs from the grade's only in those connections; every cell
   name is the grade's, and the two new registers are the spare flops
   ``spare_8_11`` and ``spare_1_11``.
+- Its sign-off at the grade's limits (run release_3): setup +60.8 ps at SS
+  (+60.1 in the grade, the same path), hold +15.3 ps at FF, power 62.3 mW,
+  drop 0.988 % on VDD and 1.872 % on VSS; the clock tree is the grade's, so
+  the clock table of The 900 MHz grade holds for it.
 
 Timing views and corners
 ------------------------

@@ -163,8 +163,10 @@ in release_2. The report folder of ``so_me1_full`` was emptied by the
 ``--release`` run that followed, so only its log and its recorded figures are
 kept (runs/signoff.csv); the drop figures were not kept.
 
-What was not run: a ``--release`` run that finished, and the ``make
-signoff`` of all four databases from a clean checkout.
+The ``--release`` run of this database ran in release 1.2's ``make signoff``
+of all four databases from a fresh clone (run ``release_3``,
+runs/release_3.rst), and passed with its own checks: setup +60.8 ps at SS,
+hold +15.3 ps at FF, drop 0.988 % on VDD and 1.872 % on VSS.
 
 Views
 -----

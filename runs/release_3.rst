@@ -2,8 +2,8 @@ Release 1.2: one make signoff of four databases
 ===============================================
 
 ``make signoff`` ran in a fresh clone of 4dd6158 with an empty ``build/`` (a
-link to an empty folder under /var/cache; run ``release_3``, started 14:04
-UTC). It made the kit update's files, then built release 1.0
+link to an empty folder under /var/cache; run ``release_3``, 14:04 to 19:20
+UTC, exit 0). It made the kit update's files, then built release 1.0
 (final, views, the kit-update ECO and its views) beside the grade (final,
 views, design description, the grant hold's patched copy, ``make me1`` and
 its views) with ``make -j2 signoff-builds``, each build running its stages
@@ -15,20 +15,44 @@ lane, the grade at 1.1 and then the kit-update ECO in the other.
 .. code-block:: text
 
    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   4 passed, 0 failed                      (own checks, release 1.0)
-   SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   5 passed, 0 failed                      (own checks and zero banned instances)
+   scan_flush PASS 18 of 18 chains flush intact
+   xprop PASS no unknown control output (runs: rtl synthesized layout)
+   vt_share PASS SLVT 4976 of 72239 cells, 6.9% (limit 32%)
+   full_scan PASS 12210 scan flops, 0 without scan, 336 clock gates, 0 faults
+   4 passed, 0 failed
    SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   7 passed, 0 failed                      (own checks and the ECO's targets)
+   scan_flush PASS 18 of 18 chains flush intact
+   xprop PASS no unknown control output (runs: rtl synthesized layout)
+   vt_share PASS SLVT 5486 of 74845 cells, 7.3% (limit 32%)
+   full_scan PASS 12210 scan flops, 0 without scan, 336 clock gates, 0 faults
+   eco_banned PASS no banned instance among 440932 components of the ECO database and 80061 instances of its ...
+   eco_changes PASS 4844 of 72239 standard cells changed, 6.71% (limit 15%): 2606 added, 0 removed, 2238 ...
+   eco_frozen PASS 16 macros, 2107 rows, 1521 pins and 292802 supply wires and vias (VDD, VSS) unchanged
+   7 passed, 0 failed
+   SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan_flush PASS 18 of 18 chains flush intact
+   xprop PASS no unknown control output (runs: rtl synthesized layout)
+   vt_share PASS SLVT 6372 of 74291 cells, 8.6% (limit 32%)
+   full_scan PASS 12234 scan flops, 0 without scan, 336 clock gates, 0 faults
+   eco_banned PASS no banned instance among 439019 components of the grade database and 79507 instances of ...
+   5 passed, 0 failed
    SIGNOFF PASS rce_900_me1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan_flush PASS 18 of 18 chains flush intact
+   xprop PASS no unknown control output (runs: rtl synthesized layout)
+   vt_share PASS SLVT 6372 of 74291 cells, 8.6% (limit 32%)
+   full_scan PASS 12234 scan flops, 0 without scan, 336 clock gates, 0 faults
+   eco_banned PASS no banned instance among 439019 components of the grade_me1 database and 79507 instances ...
+   grant_hold PASS 1 hold runs on build/flow_900/me1/final/rce.v
+   6 passed, 0 failed
+   RESULT grant_hold FAIL 1 of 1 hold runs on build/flow_900/final/rce.v
+   the grant-hold check failed the bad input on every planted fault
 
-Both runs began at 14:42. Release 1.0's ended at 16:17 and the grade's at
-17:38: the grade's constraint audits ended 168 minutes into its run, with the
-audits of three runs sharing the machine. The kit-update ECO's run
-began at 17:38 and ended at 18:57. The run of the grant hold's database
-(started 16:17) gave SIGNOFF PASS at 19:18, its constraint audits having
-ended 178 minutes into it; its own checks were still running when this was
-written, so release 1.2 is not declared here.
+Every run passed, and every own check. The hold's bench run passed on the
+new database's netlist and failed on the grade's netlist at 1.1, as the
+check's test expects. The kit-update ECO's run began at 17:38, when the
+grade's ended, and the constraint audits of the two grade databases took most
+of the time: the grade's ended 168 minutes into its run, and those of the
+grant hold's database ran from about 16:47.
 
 Every database came out byte for byte as built in the work tree before the
 run (MD5, first eight digits):
@@ -63,15 +87,80 @@ equiv compares with the ECO's netlist, came out as ``1a304a8f``.
 Figures
 -------
 
-From each run's ``report.json`` and ``ir/NET.log``; the own checks' SLVT
-share from ``build/checks/``.
+From each run's ``report.json``; SLVT from the own checks.
 
-Release 1.0, the ECO and the grade came out with release_2's figures to the last
-digit printed: setup +20.4 and +60.1 ps at SS, hold +14.8 and +15.3 ps at FF,
-power 56.5 and 62.3 mW, drop on VDD 0.93 and 0.99 % and on VSS 1.24 and
-1.87 %, skew at the ``core_clk`` port registers 28.2 and 41.4 ps, SLVT 6.9
-and 8.6 %. The ECO's are +9.8 ps, +14.9 ps, 57.1 mW and 7.3 % SLVT, with
-6.71 % of standard cells changed and none moved.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Kit-update ECO
+     - 900 MHz grade at 1.1
+     - Grade with the grant hold
+   * - Setup, worst at SS
+     - +20.4 ps
+     - +9.8 ps
+     - +60.1 ps
+     - +60.8 ps
+   * - Hold, worst at FF
+     - +14.8 ps
+     - +14.9 ps
+     - +15.3 ps
+     - +15.3 ps
+   * - Power on the workload, TT
+     - 56.5 mW
+     - 57.1 mW
+     - 62.3 mW
+     - 62.3 mW
+   * - Static drop, VDD and VSS
+     - 0.934 %, 1.241 %
+     - 0.988 %, 1.276 %
+     - 0.988 %, 1.872 %
+     - 0.988 %, 1.872 %
+   * - Skew at the port registers, SS
+     - 28.2 ps
+     - 31.0 ps
+     - 41.4 ps
+     - 41.4 ps
+   * - Wire length
+     - 838,185 um
+     - 840,977 um
+     - 799,283 um
+     - 799,505 um
+   * - Headers and grants per 1,000 cycles
+     - 999, 1000
+     - 999, 1000
+     - 999, 1000
+     - 999, 1000
+   * - SLVT (own check)
+     - 6.9%
+     - 7.3%
+     - 8.6%
+     - 8.6%
+
+Worst paths of the new database
+-------------------------------
+
+Worst setup and hold paths of each clock of the grant hold's database, from
+sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of run
+``release_3`` (the group ``path delay`` holds the reset pins' bounds; hold at
+SS has over 49 ps everywhere). They are the grade's worst paths at 1.1, and
+none passes through a cell or net that the patch changed; the worst setup
+path, the grant link's ready input into its skid buffer, reads +60.8 ps
+against +60.1 ps in the grade, from the new wires' coupling nearby.
+
+.. code-block:: text
+
+   func  SS setup core_clk       60.8 ps  gnt_ready -> u_grant_sched.u_output.skid_count_q[1]
+   func  SS setup dp_clk        157.8 ps  u_passthru.out_data[9] -> scan_out[17]
+   func  SS setup path delay    121.6 ps  dp_rst_n -> u_dp_reset_sync.first
+   func  FF hold  core_clk       15.3 ps  u_ack_builder.g_entry[3].stored[35] -> u_ack_builder.g_entry[3].stored[43]
+   func  FF hold  dp_clk         15.7 ps  u_passthru.out_data[27] -> u_passthru.out_data[31]
+   shift SS setup core_clk     6480.3 ps  hdr_valid -> u_intake.u_tail_gate.u_icg
+   shift SS setup dp_clk       6707.7 ps  pt_in_data[12] -> u_passthru.first_data[12]
+   shift SS setup path delay   6513.8 ps  core_rst_n -> u_core_reset_sync.first
+   shift FF hold  core_clk       15.3 ps  u_ack_builder.g_entry[3].stored[35] -> u_ack_builder.g_entry[3].stored[43]
+   shift FF hold  dp_clk         15.7 ps  u_passthru.out_data[27] -> u_passthru.out_data[31]
 
 Layout
 ------

@@ -36,3 +36,4 @@ so_me1_rec,patched copy,sign-off of rce_900_me1 (--only design bench goals; --re
 release_3/rce,bfb59da,sign-off PASS --release (make signoff at 4dd6158),72239,12210,10603,237.330 x 158.220,,20.4 (worst of all groups),0.0,,,14.8,,0,0.934,1.241,2.88,6.9,release_3.rst
 release_3/rce_900,bfb59da,grade sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 4dd6158),74291,12234,10808,237.330 x 158.220,,60.1 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_3.rst
 release_3/rce_eco,bfb59da,ECO sign-off PASS --release at the raised RC (make signoff at 4dd6158),74845,12210,10782,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,0,0.988,1.276,0,7.3,release_3.rst
+release_3/rce_900_me1,patched copy,grant hold (metal-only ECO) sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 4dd6158),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_3.rst

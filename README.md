@@ -29,16 +29,16 @@ same RTL; the fourth from that RTL with the grant hold patched in:
 | 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900` | `build/flow_900/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 | Grade with the grant hold | `CTRL.GRANT_HOLD` made in the metal layers of the grade at 1.1 with its spare cells, `make me1 GRADE=900` | `build/flow_900/me1/final/` | `signoff/rce_900_me1.toml`, `[frozen]` ports, pins, pin order, outline, clock tree, base layers and M8/M9/V7/V8 to the grade at 1.1 |
 
-**Release 1.2 is not declared yet.** The grade with the grant hold passed
-every sign-off check, but over two runs rather than one: the whole run
-`so_me1_full` (27 passed; its bench build was stopped by another process on
-the machine, which failed bench and the goals that read its figures) and
-`so_me1_rec` (`--only design,bench,goals`, passed). The one `make signoff`
-of all four databases in a fresh clone of 4dd6158 (run `release_3`,
-[runs/release_3.rst](runs/release_3.rst)) gave SIGNOFF PASS with `--release`
-for release 1.0, its kit-update ECO and the grade at 1.1, with their own
-checks passing, and for the grant hold's database, whose own checks were
-still running when this was written. See [runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
+**Release 1.2 is commit 4dd6158.** One `make signoff` in a fresh clone of
+4dd6158 with an empty `build/` (run `release_3`,
+[runs/release_3.rst](runs/release_3.rst)) gave **SIGNOFF PASS** with
+`--release` for all four databases, each against the function that it was
+released with, and the own checks passed on each netlist; on the grant hold's
+netlist they include the hold's bench run, which fails on the grade's netlist
+at 1.1 as it should. Release 1.2 adds the grant hold's database; the other
+three are release 1.1's, rebuilt byte for byte with the same figures. The
+hold's ECO and its earlier runs are in
+[runs/grant_hold_me1.rst](runs/grant_hold_me1.rst).
 
 **Release 1.1 is commit 10f4d31.** One `make signoff` in a fresh clone of
 10f4d31 with an empty `build/` (run `release_2`,
@@ -62,22 +62,23 @@ first three databases from the released RTL.
 
 ## Targets and results
 
-Every figure is from run `release_2` at 10f4d31 unless another run is named;
+Every figure is from run `release_3` at 4dd6158 unless another run is named
+(the first three databases' equal run `release_2`'s at 10f4d31);
 the runs are described in [runs/](runs/) and listed in `runs/runs.csv`.
 Figures are sign-off's unless marked "flow" or "own check".
 
-| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; runs `so_me1_full`, layout as committed in aec4c53, and `so_me1_rec`, bench at 7f0fe2a; own checks at 7f0fe2a) |
+| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; layout as committed in aec4c53, patch as at 7f0fe2a) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
 | Setup, SS, both modes | met | +20.4 ps (dp_rst_n into its synchronizer); core_clk +79.4 ps, dp_clk +151.6 ps | +9.8 ps (dp_rst_n into its synchronizer); core_clk +61.0 ps, dp_clk +134.8 ps | +60.1 ps (gnt_ready into its skid buffer); dp_clk +157.8 ps, reset pins +121.6 ps | +60.8 ps (gnt_ready into its skid buffer) |
 | Hold, SS and FF, both modes | met | +14.8 ps at FF | +14.9 ps at FF | +15.3 ps at FF | +15.3 ps at FF |
 | Slew and load | Liberty limits | worst slew 303.2 ps of 320, load 8.9 fF of 23.0 | worst slew 296.5 ps of 320, load 9.0 fF of 23.0 | worst slew 265.9 ps of 320, load 9.2 fF of 23.0 | within the limits (electrical passed) |
-| Static IR drop per rail | 2.5% | VDD 0.934%, VSS 1.241% | VDD 0.988%, VSS 1.276% | VDD 0.988%, VSS 1.872% | within 2.5% (ir passed); the figures were not kept, since the next run emptied the run's folder |
+| Static IR drop per rail | 2.5% | VDD 0.934%, VSS 1.241% | VDD 0.988%, VSS 1.276% | VDD 0.988%, VSS 1.872% | VDD 0.988%, VSS 1.872% |
 | DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same | pass, the same | pass, the same |
-| Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, the two used spares in them (own check, this session) |
-| SLVT share | at most 32% of cells | 6.9% (own check) | 7.3% (own check) | 8.6% (own check) | 8.6% (own check, this session) |
+| Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, the two used spares in them (own check) |
+| SLVT share | at most 32% of cells | 6.9% (own check) | 7.3% (own check) | 8.6% (own check) | 8.6% (own check) |
 | Power on the workload, TT | | 56.5 mW | 57.1 mW | 62.3 mW | 62.3 mW |
-| Banned instances of the kit update | none after the update | 2,233 (2.88%), built before it | 0 (own check) | 0 (own check) | 0 (own check, this session) |
+| Banned instances of the kit update | none after the update | 2,233 (2.88%), built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 4,844 of 72,239 (6.71%), none moved (own check) | | 0 added, removed, resized or moved (frozen); 9 spares connected |
 | Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen; own check) | ports, pins, order, outline unchanged (frozen) | ports, pins, order, outline, clock tree, base layers, M8/M9/V7/V8 unchanged (frozen) |
 | Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`) | the same RTL | 999 and 1,000 at 1.111 ns | 999 and 1,000 at 1.111 ns, hold clear |
@@ -102,16 +103,15 @@ Chip integration must merge the macro's layout and run DRC again
 
 ## What is closed and open
 
-Done for release 1.2, not yet declared: the grant hold specified (interface
+Closed at release 1.2: the grant hold specified (interface
 page, section Grant hold; the plan's section The grant hold), modelled,
 patched into a copy of the RTL and tested by eleven bench tests, ten of which
 pass ([runs/grant_hold_me1.rst](runs/grant_hold_me1.rst)); the change made
 in the metal layers of the grade's routed database with nine spare cells,
-routing only the 22 changed nets; every sign-off check of it passed over two
-runs, and its own checks (6 of 6); its views target and integration notes;
+routing only the 22 changed nets; signed off with `--release` in one `make signoff` of all four databases,
+with its own checks (6 of 6); its views target and integration notes;
 the four findings on release 1.1, each with its row in
-[doc/design_review.rst](doc/design_review.rst). Open: the `--release` run of
-the new database and the one `make signoff` of all four; the bench test
+[doc/design_review.rst](doc/design_review.rst). Open: the bench test
 `hold_owed_idle`, which fails (below).
 
 ![The grade's routed layout with the 22 nets of the grant hold drawn in cyan](doc/layout_routed_900_me1.png)
@@ -189,7 +189,7 @@ project; `.ci/run` checks that each tool is there.
 | `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
 | `make me1 GRADE=900`, `make me1-views GRADE=900` | The grant hold in the metal layers of the grade's routed database (`eco/grant_hold_me1.txt`), in `build/flow_900/me1/`, the changed RTL synthesized for the equivalence check, and its views; `make me1-source` applies `eco/grant_hold.patch` to a copy in `build/grant_hold/`; `make me1-image GRADE=900` draws the changed nets over the grade's routed layout |
 | `make check-grant-hold` | The hold's bench run on a routed netlist (`CHECK_NETLIST`); `make test-check-grant-hold GRADE=900` sees it fail on the grade's netlist at 1.1 |
-| `make signoff` | Everything above from a clean checkout, then `signoff run --release` on the four databases in two lanes of two runs, and the own checks on each netlist (logs in `build/signoff_*.log`); about three hours |
+| `make signoff` | Everything above from a clean checkout, then `signoff run --release` on the four databases in two lanes of two runs, and the own checks on each netlist (logs in `build/signoff_*.log`); about five hours (run `release_3`), most of it the constraint audits of the two grade databases |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
 | `make doc-image` | The README's floorplan picture and the routed picture |
 
