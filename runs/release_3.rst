@@ -147,7 +147,7 @@ sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of run
 SS has over 49 ps everywhere). They are the grade's worst paths at 1.1, and
 none passes through a cell or net that the patch changed; the worst setup
 path, the grant link's ready input into its skid buffer, reads +60.8 ps
-against +60.1 ps in the grade, from the new wires' coupling nearby.
+against +60.1 ps in the grade; the cause of the 0.7 ps was not traced.
 
 .. code-block:: text
 
