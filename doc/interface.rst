@@ -367,7 +367,8 @@ Grants
 
 A sender with nonzero demand is either resident in the active set or pending.
 The active set has 32 entries, each holding one sender. A resident sender is
-eligible when its grant size is above zero:
+eligible when its grant size is above zero, or when it owes a grant of size 0
+that a request asked for. The grant size is computed as follows:
 
 - space for the limit: 4 x (L + 1) minus the signed difference G - C, where a
   negative difference counts as 0 and a negative space as 0;
@@ -380,8 +381,8 @@ Each cycle in which the grant link can take a descriptor and ``CTRL.GRANT_HOLD``
 is 0, the engine picks one eligible entry round-robin and issues its grant, adding the size to G and
 taking it from D. The same sender can be granted on consecutive cycles. A grant
 of size 0 that a request asked for is sent from the entry's current G, and
-goes in the same round-robin order; if the entry is eligible by then, a normal
-grant serves instead. The credit edge therefore never passes B + 64 or C +
+goes in the same round-robin order; if the grant size is above zero by then,
+a normal grant serves instead. The credit edge therefore never passes B + 64 or C +
 4 x (L + 1) at the time of the grant, and never moves back.
 
 The order of grants between different senders is free. Per sender, grants
@@ -402,13 +403,18 @@ its state word, when:
 - its demand is 0 and no grant of size 0 is owed (retirement; it is cancelled
   if demand has come back by the time the write-back is made);
 - some sender is pending and the entry has been ineligible for
-  ``IDLE_LIMIT`` consecutive cycles;
+  ``IDLE_LIMIT`` consecutive cycles, that is, cycles in which it had neither a
+  grant size above zero nor a grant of size 0 owed;
 - some sender is pending and the entry has been resident for
   ``RESIDENCY_LIMIT`` cycles, eligible or not;
 - a configuration access reaches its state word.
 
 In the second and third case the sender becomes pending again if its demand is
-nonzero. An entry is never granted in or after the cycle in which its
+nonzero. An entry that owes a grant of size 0 is therefore never given up by
+``IDLE_LIMIT``, for example while ``gnt_ready`` stays low. Its grant leaves
+through the pick, or from the queue when the entry is written back once
+``RESIDENCY_LIMIT`` runs out. This is the rule of every database, from release
+1.0 on. An entry is never granted in or after the cycle in which its
 write-back is made. Every pending sender is therefore admitted within a
 bounded time, even when every resident sender stays busy.
 
@@ -498,9 +504,14 @@ that clears the bit. A grant of size 0 owed by a resident sender goes through
 the pick like any other grant, so it waits until the hold ends or until the
 sender is written back, whichever comes first.
 
-The hold does not make an entry ineligible. ``IDLE_LIMIT`` therefore gives up
-no entry because of a hold, while ``RESIDENCY_LIMIT`` keeps counting, so
-pending senders are admitted at the same rate as without a hold. When the bit
+The hold does not make an entry ineligible, and an entry that owes a grant of
+size 0 stays eligible under the hold as at any other time. ``IDLE_LIMIT``
+therefore gives up no entry because of a hold, while ``RESIDENCY_LIMIT`` keeps
+counting, so pending senders are admitted at the same rate as without a hold.
+An entry that owes a grant of size 0 when the hold is set keeps it until the
+hold is cleared, when the grant goes through the pick, or until
+``RESIDENCY_LIMIT`` writes the entry back, when the grant leaves from the queue
+during the hold. Either way it carries the credit edge as it stood. When the bit
 is cleared, grants resume from the credit edges as they stand, as if the hold
 had not been: no grant is lost or repeated, and none goes beyond B + 64 or
 C + 4 x (L + 1) with B and L as they stand at the time of the grant. The order
@@ -529,6 +540,10 @@ latency.
    * - Hold cleared at edge w
      - the first grant of nonzero size can be taken into the output buffer at
        edge w + 2 at the earliest, and leave at edge w + 3
+   * - Hold cleared at edge w, a resident entry owing a grant of size 0
+     - with ``gnt_ready`` high from edge w and no grant of size 0 waiting in
+       the queue, at most 31 grants of other entries go ahead of it in the
+       round-robin order, so it leaves by edge w + 34
 
 ``ENABLE`` and ``GRANT_HOLD`` are independent, and one write sets both. With
 ``ENABLE`` at 0 and ``GRANT_HOLD`` at 1, data and request-to-send descriptors
