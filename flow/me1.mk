@@ -78,3 +78,18 @@ else
 me1 me1-views me1-image:
 	@echo "$@ is made on the 900 MHz grade: make $@ GRADE=900"; exit 1
 endif
+
+# The hold run on a copy of the changed RTL whose idle count passes over a
+# size-0 grant that an entry owes
+.PHONY: test-bench-owed-idle
+test-bench-owed-idle: $(CELL_MODELS) me1-source
+	@rm -rf $(TEST_DIR)/owed_idle_bad && mkdir -p $(TEST_DIR)/owed_idle_bad
+	@cp -r $(ME1_SRC)/rtl $(TEST_DIR)/owed_idle_bad/rtl
+	@cd $(TEST_DIR)/owed_idle_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/owed_idle_bad/idle_without_owed.patch
+	@printf '%s\n' $(SIM_MODELS) $(addprefix $(TEST_DIR)/owed_idle_bad/,$(RTL_FILES)) $(HOLD_BENCH) \
+	  > $(TEST_DIR)/owed_idle_bad/files.f
+	@$(call simulate,$(TEST_DIR)/owed_idle_bad/files.f,rce_tb,$(TEST_DIR)/owed_idle_bad.log,$(HOLD_SECONDS),$(CHECK_THREADS),$(ME1_TESTS) +period_ns=$(ME1_PERIOD_NS)); \
+	  status=0; grep -qx 'BENCH FAIL' $(TEST_DIR)/owed_idle_bad.log && status=1; \
+	  $(call expect_failure,owed-idle,$(TEST_DIR)/owed_idle_bad.log,tests/cases/owed_idle_bad/expected.txt)
+
+test-own-checks: test-bench-owed-idle
