@@ -74,8 +74,14 @@ me1-image: $(ME1_DIR)/final/$(DESIGN).def
 
 me1-views: me1
 	$(MAKE) --no-print-directory views FINAL=$(ME1_DIR)/final/$(DESIGN) VIEWS_DIR=$(ME1_DIR)/views
+
+# The grant hold's views against the grade's as released at 1.1, both as
+# built; make me1-views and make views write them
+.PHONY: me1-views-diff
+me1-views-diff:
+	@$(call views_diff,$(FLOW_DIR)/views,$(ME1_DIR)/views)
 else
-me1 me1-views me1-image:
+me1 me1-views me1-views-diff me1-image:
 	@echo "$@ is made on the 900 MHz grade: make $@ GRADE=900"; exit 1
 endif
 

@@ -83,3 +83,25 @@ check-views:
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODELS="$(VIEW_MODELS)" VIEW_SPEFS="$(VIEW_SPEFS)" openroad -exit -no_init -threads $(THREADS) flow/views_check.tcl \
 	  > $(VIEWS_WORK)/check.log 2>&1 || { tail -20 $(VIEWS_WORK)/check.log; exit 1; }
 	@grep "^views:" $(VIEWS_WORK)/check.log; ls -l $(addprefix $(VIEWS_DIR)/,$(VIEWS))
+
+# Two views folders compared: the abstract, the timing models, the
+# pass-through pin order and the constraints. A table value that moved by at
+# most 0.01 ps, the last digit that the models print, counts as unchanged, so
+# that a value rounded the other way is no difference.
+VIEWS_DIFF_TOLERANCE_PS = 0.01
+views_diff = python3 flow/views_diff.py $(1) $(2) --design $(DESIGN) --modes $(VIEW_MODES) \
+  --corners $(VIEW_CORNERS) --tolerance-ps $(VIEWS_DIFF_TOLERANCE_PS)
+
+# Three bad copies of this build's views: a pin shape moved and a setup value
+# changed, a timing model cut short, and a constraint file missing
+.PHONY: test-check-views-diff
+VIEWS_DIFF_BAD = $(TEST_DIR)/views_diff_bad
+test-check-views-diff:
+	@python3 tests/cases/views_diff_bad/views.py $(VIEWS_DIR) $(VIEWS_DIFF_BAD)
+	@log=$(VIEWS_DIFF_BAD).log; rm -f $$log; status=1; \
+	for run in moved:1 truncated:2 missing:2; do \
+	  copy=$${run%:*}; expected=$${run#*:}; echo "== $$copy" >> $$log; \
+	  $(call views_diff,$(VIEWS_DIR),$(VIEWS_DIFF_BAD)/$$copy) >> $$log 2>&1; result=$$?; \
+	  if [ $$result -ne $$expected ]; then echo "the views comparison ended with status $$result, not $$expected, on $$copy"; status=0; fi; \
+	done; \
+	$(call expect_failure,views comparison,$$log,tests/cases/views_diff_bad/expected.txt)
