@@ -143,7 +143,7 @@ ci-function:
 ci-function-grant-hold: me1-source kit-files
 	signoff run signoff/$(DESIGN)_900_me1.toml --only lock,design,bench --out build/ci/function_grant_hold
 ci-gates: check-gate-clocks
-ci-self-test: test-check-floorplan test-kit-update test-own-checks
+ci-self-test: test-check-floorplan test-kit-update test-own-checks test-release-match
 
 include flow/backend.mk
 include checks/checks.mk
@@ -163,57 +163,109 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # The whole sign-off from a clean checkout: release 1.0's database and its
 # kit-update ECO, the 900 MHz grade as released at 1.1, and the grade with the
 # grant hold made in its metal layers, each with its views. The two builds run
-# side by side once the kit update's files are made, the grade's ECO after the
-# grade. Each database is then signed off in a run of its own, with the own
-# checks on its netlist, in two lanes of two runs, each lane with one of the
-# grade's databases, whose constraint audits are the longest parts. A run
-# holds about 15 GB, so two at a time is what the machine takes. Each lane
-# logs to build/signoff_LANE.log, and a failure in one part stops no other.
+# side by side once the kit update's files are made. Each database is then
+# compared with the record of its last passing release run (runs/release_inputs):
+# a database whose sign-off inputs all match is not signed off again, and every
+# other one gets a run of its own with --release and the own checks on its
+# netlist. make signoff-all signs off all four. Runs start longest first, at
+# most SIGNOFF_AT_ONCE at a time, and each logs to build/signoff_PART.log.
 SIGNOFF_JOBS = 7
+SIGNOFF_AT_ONCE = 2
+SIGNOFF_PARTS = grade_900_me1 grade_900 release_1.0_eco release_1.0
+RELEASE_RUN = unnamed
+RELEASE_RECORDS = runs/release_inputs
 GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
 ME1_CHECKS = CHECK_NETLIST=build/flow_900/me1/final/$(DESIGN).v XPROP_NETLIST=build/flow_900/me1/synth/$(DESIGN).v \
   XPROP_RTL="$(ME1_RTL)" ECO_DEF=build/flow_900/me1/final/$(DESIGN).def ECO_NETLIST=build/flow_900/me1/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow_900/final/$(DESIGN).def ECO_NAME=grade_me1
-SIGNOFF_LANES = release_1.0,grade_900_me1 grade_900,release_1.0_eco
-.PHONY: signoff-builds build-release build-900 signoff-release_1.0 signoff-release_1.0_eco signoff-grade_900 \
-  signoff-grade_900_me1
+
+# Each part's configuration, and the files that its own checks read
+part_config_release_1.0 = rce
+part_config_release_1.0_eco = rce_eco
+part_config_grade_900 = rce_900
+part_config_grade_900_me1 = rce_900_me1
+OWN_CHECK_FILES = flow/config.mk tools/tools.mk checks/checks.mk checks/cell_models.py checks/netlist.py \
+  checks/scan_flush.py checks/full_scan.py checks/vt_share.py checks/eco_targets.py checks/eco_def.py \
+  checks/fakeram_256x64.v $(XPROP_BENCH)
+part_own_release_1.0 = $(OWN_CHECK_FILES) build/flow/final/$(DESIGN).v build/flow/synth/$(DESIGN).v \
+  build/flow/scan_stitch/chains.txt
+part_own_release_1.0_eco = $(OWN_CHECK_FILES) build/flow/eco/final/$(DESIGN).v build/flow/synth/$(DESIGN).v \
+  build/flow/scan_stitch/chains.txt build/flow/final/$(DESIGN).def build/flow/eco/final/$(DESIGN).def $(KIT_BANNED)
+part_own_grade_900 = $(OWN_CHECK_FILES) build/flow_900/final/$(DESIGN).v build/flow_900/synth/$(DESIGN).v \
+  build/flow_900/scan_stitch/chains.txt build/flow/final/$(DESIGN).def build/flow_900/final/$(DESIGN).def $(KIT_BANNED)
+part_own_grade_900_me1 = $(OWN_CHECK_FILES) build/flow_900/me1/final/$(DESIGN).v build/flow_900/me1/synth/$(DESIGN).v \
+  build/flow_900/scan_stitch/chains.txt build/flow_900/final/$(DESIGN).def build/flow_900/me1/final/$(DESIGN).def \
+  $(KIT_BANNED) $(ME1_RTL) $(HOLD_BENCH) flow/me1.mk
+
+.PHONY: signoff-all signoff-builds build-release build-900 signoff-summary $(addprefix signoff-,$(SIGNOFF_PARTS)) \
+  $(addprefix release-match-,$(SIGNOFF_PARTS)) $(addprefix release-record-,$(SIGNOFF_PARTS)) test-release-match
 signoff:
 	$(MAKE) --no-print-directory kit-files
 	$(MAKE) --no-print-directory -j2 signoff-builds
-	@status=0; $(MAKE) --no-print-directory -j2 -k $(addprefix signoff-lane-,$(SIGNOFF_LANES)) || status=1; \
-	for part in release_1.0 release_1.0_eco grade_900 grade_900_me1; do echo "== $$part"; \
-	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed)' build/signoff_$$part.log; done; \
-	exit $$status
-signoff-lane-%:
-	@status=0; for part in $(subst $(comma), ,$*); do \
-	  $(MAKE) --no-print-directory signoff-$$part || status=1; done; exit $$status
+	@rm -f build/signoff_parts.txt; touch build/signoff_parts.txt; \
+	for part in $(SIGNOFF_PARTS); do \
+	  if $(MAKE) --no-print-directory release-match-$$part > build/release_match_$$part.log 2>&1; then \
+	    echo "$$part: $$(grep '^RESULT' build/release_match_$$part.log)"; \
+	  else echo "$$part: sign-off inputs differ, signed off"; grep '^FAIL' build/release_match_$$part.log | head -20; \
+	    echo $$part >> build/signoff_parts.txt; fi; \
+	done
+	@status=0; parts=$$(cat build/signoff_parts.txt); \
+	if [ -n "$$parts" ]; then $(MAKE) --no-print-directory -j$(SIGNOFF_AT_ONCE) -k $$(printf 'signoff-%s ' $$parts) || status=1; fi; \
+	$(MAKE) --no-print-directory signoff-summary; exit $$status
+signoff-all:
+	$(MAKE) --no-print-directory kit-files
+	$(MAKE) --no-print-directory -j2 signoff-builds
+	@printf '%s\n' $(SIGNOFF_PARTS) > build/signoff_parts.txt
+	@status=0; $(MAKE) --no-print-directory -j$(SIGNOFF_AT_ONCE) -k $(addprefix signoff-,$(SIGNOFF_PARTS)) || status=1; \
+	$(MAKE) --no-print-directory signoff-summary; exit $$status
+signoff-summary:
+	@for part in $(SIGNOFF_PARTS); do echo "== $$part"; \
+	  if grep -qx $$part build/signoff_parts.txt; then \
+	    grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed|recorded)' build/signoff_$$part.log; \
+	  else grep '^RESULT' build/release_match_$$part.log; fi; done
 signoff-builds: build-release build-900
 build-release:
 	$(MAKE) --no-print-directory final views eco eco-views
 build-900:
 	$(MAKE) --no-print-directory GRADE=900 final views design me1 me1-views
-signoff-release_1.0:
-	@status=0; { \
-	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	} > build/signoff_release_1.0.log 2>&1; exit $$status
-signoff-release_1.0_eco:
-	@status=0; { \
-	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DIR=build/checks/eco \
-	  OWN_CHECKS="$(OWN_CHECKS) $(ECO_CHECKS)" || status=1; \
-	} > build/signoff_release_1.0_eco.log 2>&1; exit $$status
-signoff-grade_900:
-	@status=0; { \
-	signoff run signoff/$(DESIGN)_900.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 $(GRADE_CHECKS) \
-	  OWN_CHECKS="$(OWN_CHECKS) eco-banned" || status=1; \
-	} > build/signoff_grade_900.log 2>&1; exit $$status
-signoff-grade_900_me1:
-	@status=0; { \
-	signoff run signoff/$(DESIGN)_900_me1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900_me1 $(ME1_CHECKS) \
-	  OWN_CHECKS="$(OWN_CHECKS) eco-banned grant-hold" || status=1; \
-	$(MAKE) --no-print-directory GRADE=900 CHECK_DIR=build/checks/900_me1 test-check-grant-hold || status=1; \
-	} > build/signoff_grade_900_me1.log 2>&1; exit $$status
+
+# $(call signoff_part,PART,OWN CHECKS): the part's run with --release, its own
+# checks, and, when both pass, the record of its inputs in build/release_inputs
+define signoff_part
+signoff-$(1):
+	@mkdir -p build/release_inputs; status=0; { \
+	signoff run signoff/$$(part_config_$(1)).toml --release -j $$(SIGNOFF_JOBS) || status=1; \
+	$(2) \
+	test $$$$status -ne 0 || $$(MAKE) --no-print-directory release-record-$(1) || status=1; \
+	} > build/signoff_$(1).log 2>&1; exit $$$$status
+endef
+$(eval $(call signoff_part,release_1.0,$$(MAKE) --no-print-directory own-checks || status=1;))
+$(eval $(call signoff_part,release_1.0_eco,$$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$$(ECO_DIR)/final/$$(DESIGN).v \
+  CHECK_DIR=build/checks/eco OWN_CHECKS="$$(OWN_CHECKS) $$(ECO_CHECKS)" || status=1;))
+$(eval $(call signoff_part,grade_900,$$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 \
+  $$(GRADE_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned" || status=1;))
+$(eval $(call signoff_part,grade_900_me1,$$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900_me1 \
+  $$(ME1_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned grant-hold" || status=1; \
+  $$(MAKE) --no-print-directory GRADE=900 CHECK_DIR=build/checks/900_me1 test-check-grant-hold || status=1;))
+
+# A part's inputs against its record, and the record of a passing run
+define release_inputs
+release-match-$(1):
+	python3 checks/release_inputs.py compare --config signoff/$$(part_config_$(1)).toml \
+	  --record $$(RELEASE_RECORDS)/$$(part_config_$(1)).json --own $$(part_own_$(1))
+release-record-$(1):
+	python3 checks/release_inputs.py record --config signoff/$$(part_config_$(1)).toml \
+	  --report build/signoff/$$(part_config_$(1))/report.json --run $$(RELEASE_RUN) \
+	  --commit $$$$(git rev-parse --short=7 HEAD) --own $$(part_own_$(1)) --out build/release_inputs/$$(part_config_$(1)).json
+endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call release_inputs,$(part))))
+
+# The comparison on a copy of the project with one constraint changed, one
+# RTL file added to the design description and another version recorded
+test-release-match:
+	@rm -rf $(TEST_DIR)/release_match_bad && mkdir -p $(TEST_DIR)/release_match_bad
+	@python3 tests/cases/release_match_bad/case.py --record $(RELEASE_RECORDS)/rce.json --out $(TEST_DIR)/release_match_bad/project
+	@cd $(TEST_DIR)/release_match_bad/project && python3 $(CURDIR)/checks/release_inputs.py compare --config signoff/rce.toml \
+	  --record record.json > ../compare.log 2>&1; status=$$?; \
+	  $(call expect_failure,release match,../compare.log,$(CURDIR)/tests/cases/release_match_bad/expected.txt)
