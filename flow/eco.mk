@@ -15,22 +15,29 @@ export ECO_CHANGE_MAX_PCT = 15
 
 .PHONY: eco
 
-# $(call eco_stage,NAME,SCRIPT,INPUT): one ECO stage in $(ECO_DIR)/NAME
-define eco_stage
-$(ECO_DIR)/$(1)/$(DESIGN).odb: $(call stamps,flow/$(2).tcl $(3) $(ECO_KIT) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.mk)
-	@mkdir -p $(ECO_DIR)/$(1)
-	$(ECO_ENV) STAGE_INPUT=$(3) STAGE_DIR=$(ECO_DIR)/$(1) $$(call layout,flow/$(2).tcl,$(ECO_DIR)/$(1)/$(2).log)
+# $(call eco_final,DIR,ENV,INPUTS): the final stage on an ECO's routed
+# database in DIR/route, with its GDS and cell mix. ENV is set for the router,
+# and INPUTS are stamped along with the common inputs. flow/me1.mk calls it
+# for the grant hold.
+define eco_final
+$(1)/final/$(DESIGN).odb: $(call stamps,flow/final.tcl $(1)/route/$(DESIGN).odb $(3) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.mk)
+	@mkdir -p $(1)/final
+	$(2) STAGE_INPUT=$(1)/route/$(DESIGN).odb STAGE_DIR=$(1)/final $$(call layout,flow/final.tcl,$(1)/final/final.log)
+$(1)/final/$(DESIGN).def $(1)/final/$(DESIGN).v: $(1)/final/$(DESIGN).odb ;
+
+$(1)/final/$(DESIGN).gds: $(call stamps,flow/gds.py flow/backend.mk $(1)/final/$(DESIGN).def)
+	python3 flow/gds.py --def $(1)/final/$(DESIGN).def --top $(DESIGN) --out $$@ \
+	  > $(1)/final/gds.log 2>&1 || { tail -20 $(1)/final/gds.log; exit 1; }
+
+$(1)/final/cell_mix.txt: $(1)/final/$(DESIGN).v
+	python3 flow/cell_mix.py $$< $$@
 endef
-$(eval $(call eco_stage,route,eco,$(FLOW_DIR)/final/$(DESIGN).odb))
-$(eval $(call eco_stage,final,final,$(ECO_DIR)/route/$(DESIGN).odb))
-$(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).v: $(ECO_DIR)/final/$(DESIGN).odb ;
 
-$(ECO_DIR)/final/$(DESIGN).gds: $(call stamps,flow/gds.py flow/backend.mk $(ECO_DIR)/final/$(DESIGN).def)
-	python3 flow/gds.py --def $(ECO_DIR)/final/$(DESIGN).def --top $(DESIGN) --out $@ \
-	  > $(ECO_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO_DIR)/final/gds.log; exit 1; }
-
-$(ECO_DIR)/final/cell_mix.txt: $(ECO_DIR)/final/$(DESIGN).v
-	python3 flow/cell_mix.py $< $@
+$(ECO_DIR)/route/$(DESIGN).odb: $(call stamps,flow/eco.tcl flow/eco_util.tcl $(FLOW_DIR)/final/$(DESIGN).odb $(ECO_KIT) \
+  $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.mk)
+	@mkdir -p $(@D)
+	$(ECO_ENV) STAGE_INPUT=$(FLOW_DIR)/final/$(DESIGN).odb STAGE_DIR=$(@D) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+$(eval $(call eco_final,$(ECO_DIR),$(ECO_ENV),$(ECO_KIT)))
 
 eco: kit-damage $(ECO_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/cell_mix.txt
 

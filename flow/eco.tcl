@@ -4,6 +4,7 @@
 # does not change keep their places.
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] eco_util.tcl]
 
 set banned {}
 set in [open $::env(ECO_BANNED_CELLS)]
@@ -151,16 +152,8 @@ proc place_and_route_new_cells {new_cells nets} {
     with_cells_locked $others {
         detailed_placement
     }
-    foreach name $nets {
-        set net [$::block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    set_thread_count $::env(THREADS)
+    global_reroute $nets
+    detailed_reroute
 }
 
 # A replaced cell is narrower than the banned one and keeps its place
@@ -259,15 +252,5 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts $report "flavour_swaps_for_slew $swapped"
 puts $report "buffers_for_slew $buffered"
-set violations [detailed_route_num_drvs]
-puts $report "route_violations $violations"
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
-report_scene_timing $stage_dir/timing.txt
-report_scene_paths $stage_dir/paths
-close $report
-save_stage
-
-if {$violations != 0} {
-    error "$violations routing violations are left, see $stage_dir/drc.rpt"
-}
+finish_eco $report

@@ -47,20 +47,12 @@ $(ME1_DIR)/synth/$(DESIGN).v: $(call stamps,$(ME1_RTL) tools/synth.tcl $(SYNTH_S
 	$(call synthesize,$(@D))
 
 # The patch on the routed database, then fill, DEF, netlist and timing
-$(ME1_DIR)/route/$(DESIGN).odb: $(call stamps,flow/me1.tcl $(ME1_PATCH) $(ME1_HOOKS) $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_COMMON) $(BACKEND_COMMON))
+$(ME1_DIR)/route/$(DESIGN).odb: $(call stamps,flow/me1.tcl flow/eco_util.tcl $(ME1_PATCH) $(ME1_HOOKS) \
+  $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_COMMON) $(BACKEND_COMMON))
 	@mkdir -p $(@D)
 	STAGE_INPUT=$(FLOW_DIR)/final/$(DESIGN).odb STAGE_DIR=$(@D) $(call layout,flow/me1.tcl,$(@D)/me1.log)
 	@cat $(@D)/me1.txt | grep -v '^pin \|^net '
-$(ME1_DIR)/final/$(DESIGN).odb: $(call stamps,flow/final.tcl $(ME1_DIR)/route/$(DESIGN).odb $(FLOW_COMMON) $(BACKEND_COMMON))
-	@mkdir -p $(@D)
-	STAGE_INPUT=$(ME1_DIR)/route/$(DESIGN).odb STAGE_DIR=$(@D) $(call layout,flow/final.tcl,$(@D)/final.log)
-$(ME1_DIR)/final/$(DESIGN).def $(ME1_DIR)/final/$(DESIGN).v: $(ME1_DIR)/final/$(DESIGN).odb ;
-
-$(ME1_DIR)/final/$(DESIGN).gds: $(call stamps,flow/gds.py flow/backend.mk $(ME1_DIR)/final/$(DESIGN).def)
-	python3 flow/gds.py --def $(ME1_DIR)/final/$(DESIGN).def --top $(DESIGN) --out $@ \
-	  > $(ME1_DIR)/final/gds.log 2>&1 || { tail -20 $(ME1_DIR)/final/gds.log; exit 1; }
-$(ME1_DIR)/final/cell_mix.txt: $(ME1_DIR)/final/$(DESIGN).v
-	python3 flow/cell_mix.py $< $@
+$(eval $(call eco_final,$(ME1_DIR)))
 
 me1: $(ME1_DIR)/final/$(DESIGN).gds $(ME1_DIR)/final/cell_mix.txt $(ME1_DIR)/synth/$(DESIGN).v $(ME1_SRC)/design.json
 

@@ -4,6 +4,7 @@
 # resized, so the base layers stay as released.
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] eco_util.tcl]
 source $::env(ME1_HOOKS)
 
 set report [open $stage_dir/me1.txt w]
@@ -127,16 +128,15 @@ if {[llength [$block getInsts]] != $start_insts} {
 }
 
 # Only the touched nets lose their wires and are routed again
+proc wire_length {name} {
+    set wire [[$::block findNet $name] getWire]
+    expr {$wire eq "NULL" ? 0 : [$wire getLength] / 1000.0}
+}
 set before {}
 foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    dict set before $name 0
-    if {[$net getWire] ne "NULL"} {
-        dict set before $name [expr {[[$net getWire] getLength] / 1000.0}]
-        odb::dbWire_destroy [$net getWire]
-    }
+    dict set before $name [wire_length $name]
 }
-global_route -end_incremental
+global_reroute [dict keys $touched]
 
 # The pass-through nets carry layer and length requests, and the router takes
 # every net that misses one as its own to improve. Only the touched nets may
@@ -146,10 +146,7 @@ set others [lmap net [$block getNets] {
     get_nets -quiet [$net getName]
 }]
 layout_route_as_is [lsearch -all -inline -not -exact $others {}]
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set_thread_count $::env(THREADS)
-set violations [detailed_route_num_drvs]
+detailed_reroute
 
 puts $report "spares_used [dict size $spares]"
 puts $report "nets_new $new_nets"
@@ -158,24 +155,11 @@ puts $report "nets_touched [dict size $touched]"
 set wire_old 0
 set wire_new 0
 foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    set length 0
-    if {[$net getWire] ne "NULL"} {
-        set length [expr {[[$net getWire] getLength] / 1000.0}]
-    }
+    set length [wire_length $name]
     set wire_old [expr {$wire_old + [dict get $before $name]}]
     set wire_new [expr {$wire_new + $length}]
     puts $report [format "net %s %.2f -> %.2f um" $name [dict get $before $name] $length]
 }
 puts $report [format "wire_touched_um %.2f -> %.2f" $wire_old $wire_new]
-puts $report "route_violations $violations"
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
-report_scene_timing $stage_dir/timing.txt
-report_scene_paths $stage_dir/paths
-close $report
-save_stage
-
-if {$violations != 0} {
-    error "$violations routing violations are left, see $stage_dir/drc.rpt"
-}
+finish_eco $report
