@@ -11,7 +11,14 @@ ME1_RTL := $(addprefix $(ME1_SRC)/,$(RTL_FILES))
 ME1_TESTS = +test=hold
 ME1_PERIOD_NS = $(CORE_PERIOD_NS_900)
 
-$(ME1_SRC)/applied: $(call stamps,$(ME1_SOURCE_PATCH) $(ME1_SOURCES) flow/me1.mk)
+# Its stamps lie in one folder whatever the grade, so that a call with another
+# GRADE finds the copy current and leaves it alone
+ME1_HASH_DIR = build/grant_hold_hash
+$(ME1_HASH_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+$(ME1_SRC)/applied: $(patsubst %,$(ME1_HASH_DIR)/%.md5,$(ME1_SOURCE_PATCH) $(ME1_SOURCES) flow/me1.mk)
 	rm -rf $(ME1_SRC) && mkdir -p $(ME1_SRC)
 	cp --parents $(ME1_SOURCES) $(ME1_SRC)
 	patch -p1 --quiet --no-backup-if-mismatch -d $(ME1_SRC) < $(ME1_SOURCE_PATCH)
