@@ -611,7 +611,14 @@ its place, its pins or its supply: sign-off's frozen check holds ports, pin
 shapes, pin order, outline, clock tree, every cell in its place and the
 supply layers M8, M9, V7 and V8 to the grade's final DEF at 1.1. Its views
 come from ``make me1-views GRADE=900`` in ``build/flow_900/me1/views/``, the
-same set as the grade's.
+same set as the grade's. The abstract, the pass-through pin order and both
+SDCs are the grade's, file for file, but the timing models are not: table
+values moved by up to +0.94 ps (``hdr_ready`` clock to output at SS) and hold
+requirements at the header inputs by up to +0.11 ps, because the patch hangs
+a gate on the reset synchronizer's buffered output and its new wires couple
+into nearby nets (``make me1-views-diff GRADE=900``, runs/views_me1.rst). A
+chip therefore reads the six new Liberty files, under the same names, and
+times again. The port budgets of Clocks and port budgets still hold.
 
 ``CTRL`` bit 1, ``GRANT_HOLD``, stops every grant of nonzero size while it is
 1, and grants resume from the credit edges as they stand when it is cleared
@@ -619,6 +626,15 @@ same set as the grade's.
 w, the last grant of nonzero size is taken into the output buffer at edge
 w + 1, at most two leave after it, and after a clear the first can leave at
 edge w + 3. Size-0 grants from the queue still leave during a hold.
+
+An entry that owes a size-0 grant counts as eligible, so ``IDLE_LIMIT`` never
+gives it up; only cycles with neither a grant size above zero nor a size-0
+grant owed count as idle. Under a hold its grant goes through the pick after
+the clear, by edge w + 34 with ``gnt_ready`` high, or leaves from the queue
+when ``RESIDENCY_LIMIT`` writes the entry back during the hold. The rule is
+the same in every database, release 1.0 included, where it shows while
+``gnt_ready`` stays low for longer than ``IDLE_LIMIT`` (the interface page's
+section Admission and residency).
 
 .. list-table:: Which database has the bit
    :header-rows: 1

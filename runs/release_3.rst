@@ -145,9 +145,19 @@ Worst setup and hold paths of each clock of the grant hold's database, from
 sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of run
 ``release_3`` (the group ``path delay`` holds the reset pins' bounds; hold at
 SS has over 49 ps everywhere). They are the grade's worst paths at 1.1, and
-none passes through a cell or net that the patch changed; the worst setup
+none passes through a cell or net that the patch changed. The worst setup
 path, the grant link's ready input into its skid buffer, reads +60.8 ps
-against +60.1 ps in the grade; the cause of the 0.7 ps was not traced.
+against +60.1 ps in the grade. It runs through the full adder ``_080108_``
+from CI to SN, whose A input the rewired ``_080074_`` drives, but neither
+``_080074_`` nor ``skid_room`` (``_012042_``) is on it, and every cell delay
+along it is the same in both reports. The launch moved instead. The input
+delay counts from the register nearest the mean clock arrival, which is
+``g_entry[21].room_q[3]`` at 433.8 ps in the grade and
+``g_entry[29].demand_q[1]`` at 433.1 ps in the new database, because the new
+wires changed the coupling on some clock nets (runs/views_me1.rst). That is
+0.6 ps, and the required time's rounding gives the last 0.1 ps. This
+paragraph was corrected after the run; it first said that the cause was not
+traced.
 
 .. code-block:: text
 
