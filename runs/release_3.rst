@@ -154,8 +154,9 @@ along it is the same in both reports. The launch moved instead. The input
 delay counts from the register nearest the mean clock arrival, which is
 ``g_entry[21].room_q[3]`` at 433.8 ps in the grade and
 ``g_entry[29].demand_q[1]`` at 433.1 ps in the new database, because the new
-wires changed the coupling on some clock nets (runs/views_me1.rst). That is
-0.6 ps, and the required time's rounding gives the last 0.1 ps. This
+wires changed the coupling on some clock nets (runs/views_me1.rst). The
+launch is therefore 0.7 ps earlier, while the data path and the required time
+each read 0.1 ps more, within the reports' rounding. This
 paragraph was corrected after the run; it first said that the cause was not
 traced.
 
