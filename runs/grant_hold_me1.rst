@@ -118,7 +118,9 @@ listed miss, outside sign-off's runs. An entry at its limit that owes a size-0
 grant counts as eligible in the RTL, so under a hold it is never given up as
 idle and its grant waits for the clear, where the interface page's definition
 of eligibility says it should be given up (doc/design_review.rst, Review of
-release 1.1).
+release 1.1). For release 1.2.1 the interface page was corrected instead,
+``hold_owed_idle`` was rewritten to test the rule as corrected, ``owed_stall``
+was added, and both now run in ``+test=hold`` (runs/release_4.rst).
 
 Thirteen mutants of the new logic were run on every hold test in both
 simulators. Eleven fail: the pick not gated, the size-0 queue held too, one
@@ -159,7 +161,8 @@ that took it for its own (exit -15 on the C++ compile), so its bench failed
 and the goals that read the bench's figures had none. ``so_me1_rec``
 (``--only design,bench,goals --record``) ran them on the final patch. The
 constraint audits of this run took 144 minutes, against 77 for the grade's
-in release_2. The report folder of ``so_me1_full`` was emptied by the
+in ``so900_full`` (runs/grade_900.rst; an earlier version of this record said
+release_2, which kept no check times). The report folder of ``so_me1_full`` was emptied by the
 ``--release`` run that followed, so only its log and its recorded figures are
 kept (runs/signoff.csv); the drop figures were not kept.
 
