@@ -450,14 +450,99 @@ the grant hold found one more in the specification.
      - runs/vss_drop.rst (sign-off ``--only ir`` on both databases, stack
        and feed-site trials); doc/plan.rst, Power grid
    * - An entry that owes a size-0 grant counts as eligible in the RTL
-       (``eligible = ... | owed_q``), while the interface page defines
+       (``eligible = ... | owed_q``), while the interface page defined
        eligibility by a grant size above zero. Under a hold, such an entry
        is never given up as idle, so its size-0 grant waits for the clear
        and a pending sender waits with it.
      - medium
-     - Open. The RTL is the released one and the specification must say
-       which is meant; the bench test ``hold_owed_idle`` stays in as a
-       listed miss, outside the runs that sign-off takes. The same gap may
-       exist without a hold while ``gnt_ready`` stays low longer than
-       ``IDLE_LIMIT``; that was not tested.
-     - bench run ``hold_owed_idle`` (fails on the patched RTL)
+     - The specification is corrected, not the RTL. A size-0 grant that an
+       entry owes goes through the pick like any grant, so the entry is
+       served and counts as eligible, and the idle count now counts only
+       cycles with neither a grant size above zero nor a size-0 grant owed.
+       Nothing is lost by it: the owed grant leaves at the clear or at the
+       write-back that ``RESIDENCY_LIMIT`` still forces, and this has been
+       the RTL of every database since release 1.0. The bench test
+       ``hold_owed_idle`` first expected the entry to be given up after
+       ``IDLE_LIMIT`` and failed on the patched RTL at 4dd6158 (release
+       1.2, outside sign-off's runs). It now tests the rule as written, at
+       its bounds, and ``owed_stall`` tests the same case without a hold
+       (``gnt_ready`` low past ``IDLE_LIMIT``); ``owed_stall`` also passes
+       on the released RTL with the patched bench.
+     - *Interface*, sections Grants, Admission and residency, Grant hold;
+       bench run ``+test=hold`` of the grant hold's database (both tests),
+       ``make test-bench-owed-idle``; runs/release_4.rst
+
+Review of release 1.2
+---------------------
+
+A reading of release 1.2 at 1bbaa20 found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The records said that no worst path passes through a cell or net
+       that the grant hold changed, and left the +0.7 ps on ``gnt_ready``
+       into ``skid_count_q[1]`` untraced. The patch rewired
+       ``_080074_`` (A2 from ``skid_room`` to ``~pick_enable``), whose
+       output feeds that path's full adder ``_080108_``.
+     - low
+     - Read in both databases' setup reports of ``release_3``. The path
+       runs through ``_080108_`` from CI to SN; ``_080074_`` drives its A
+       input, a side input, and neither ``_080074_`` nor ``skid_room``
+       (``_012042_``) lies on the path. Every cell delay on it is the same
+       in both. The launch moved: the input delay counts from the register
+       nearest the mean clock arrival, which was ``g_entry[21].room_q[3]``
+       at 433.8 ps in the grade and is ``g_entry[29].demand_q[1]`` at
+       433.1 ps after the patch, because the new wires changed the
+       coupling on clock nets by up to 0.44 fF. The launch is 0.7 ps
+       earlier, and the data path and required time each read 0.1 ps more,
+       within the reports' rounding. The records are corrected.
+     - runs/release_3.rst, Worst paths; runs/views_me1.rst
+   * - flow/me1.tcl and flow/me1.mk repeated the kit-update ECO flow's
+       final steps, so a fix to one could miss the other.
+     - low
+     - The shared steps stand once, in flow/eco_common.tcl and a make
+       macro in flow/eco.mk, which both ECOs use.
+     - Both ECO databases rebuilt byte for byte (runs/release_4.rst)
+   * - The grant hold's views were read back but never compared with the
+       grade's, while the integration notes said a chip takes the new
+       database with no change.
+     - medium
+     - Compared by flow/views_diff.py. The abstract, the pin order and the
+       SDCs are the grade's, but the timing models' values moved by up to
+       +0.94 ps (``hdr_ready`` clock to output at SS), where the patch
+       loads the reset synchronizer's buffered output. The integration
+       notes now say that a chip reads the new Liberty files and times
+       again.
+     - ``make me1-views-diff GRADE=900`` (runs/views_me1.rst),
+       ``make test-check-views-diff GRADE=900``
+   * - The integration notes' section Release 1.2 did not state the idle
+       rule of an entry that owes a size-0 grant.
+     - low
+     - The section states it and that it holds for every database.
+     - *Integration notes*, section Release 1.2
+   * - The patched copy's stamps lay in the build folder of the make call's
+       grade, so ``make me1-source`` without ``GRADE`` after a build with
+       ``GRADE=900`` applied the patch again, and a run reading
+       ``build/grant_hold`` meanwhile could read half a copy.
+     - low
+     - The copy's stamps lie in one folder whatever the grade.
+     - ``make me1-source`` then ``make GRADE=900 me1-source`` leaves
+       ``build/grant_hold/applied`` untouched (runs/release_4.rst)
+   * - ``make signoff`` took 5 h 16 min in ``release_3``, too long for a
+       session with room for another database.
+     - medium
+     - Each database's sign-off inputs are recorded from its last passing
+       release run, and ``make signoff`` signs off only those that differ;
+       ``make signoff-all`` still signs off all four. The doubling was not
+       caused by what ran beside: alone, the grant hold's audits took as
+       long as in release_3 (about 160 minutes), so a release run with one
+       sign-off takes about 3.7 hours and the three-hour aim is not met. Why
+       the audits slowed since 23 December was not found.
+     - ``make test-release-match``; runs/release_4.rst (220 minutes);
+       runs/signoff_times.rst

@@ -811,3 +811,42 @@ now reads ``~pick_allowed`` instead, with no new cell.
 Every spare flop keeps its clock, scan enable and place in its chain, since
 only D changes and QN gains functional loads. The spare gates used stay
 dont-touch. Groups 0, 2 to 7 and 9 to 11 are untouched.
+
+Release runs
+------------
+
+A release run rebuilds every database from an empty build folder, so that
+each checksum can be held to the last release's, and then signs off. The
+sign-off of one database cannot end before its constraint audits, two
+single-threaded sessions that start only when its timing sessions end. They
+took about 160 minutes for the grant hold's database in run release_4, with
+nothing else on the machine, about as long as beside another run in
+release_3, so running databases side by side costs no time but does not save
+any either, and two whole runs at a time are what the 47 GB are known to
+hold. Four databases in two lanes therefore need two grade runs end to end,
+over five hours in release_3, and no order of the runs brings that near three
+hours.
+
+A release therefore signs off only what changed. Each database has a record
+in runs/release_inputs of the inputs of its last passing release run: every
+file that sign-off read with its checksum (the databases' DEF, GDS and
+netlists, the design description with its RTL, model and bench files, the
+constraints, the configuration and every file it includes), the files that
+its own checks read and the version of the sign-off command. ``make signoff``
+rebuilds all databases, compares each with its record, signs off with
+``--release`` only those that differ, and writes a new record for each that
+passes, which is committed with the run's record. A database that matches
+keeps the verdict of the run in its record, because sign-off would read the
+same files with the same command.
+
+A fifth database has no record, so a release that adds it signs off that
+database and any other whose inputs it changes. Builds take about 40 minutes
+and one sign-off three hours, which leaves room in an eight-hour session for
+one or two new databases side by side. A change to an input that every
+database shares (the shared sign-off settings, a constraint file, the design
+description, the sign-off command itself) makes all of them differ, and
+``make signoff-all`` would then take more than a session. Such a release is
+signed off in parts: ``make signoff SIGNOFF_PARTS="..."`` with at most two
+databases in each session, each part's records committed before the next
+part, and a last ``make signoff`` that rebuilds everything and matches every
+database to those records.

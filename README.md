@@ -29,6 +29,19 @@ same RTL; the fourth from that RTL with the grant hold patched in:
 | 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900` | `build/flow_900/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 | Grade with the grant hold | `CTRL.GRANT_HOLD` made in the metal layers of the grade at 1.1 with its spare cells, `make me1 GRADE=900` | `build/flow_900/me1/final/` | `signoff/rce_900_me1.toml`, `[frozen]` ports, pins, pin order, outline, clock tree, base layers and M8/M9/V7/V8 to the grade at 1.1 |
 
+**Release 1.2.1 is commit 5847422.** It changes no database: the interface
+page now says that an entry owing a size-0 grant counts as eligible, so
+`IDLE_LIMIT` passes it over (the RTL of every database has always done so),
+and the grant hold's bench tests that rule in its `hold` run. One `make
+signoff` in a fresh clone of 5847422 with an empty `build/` (run `release_4`,
+[runs/release_4.rst](runs/release_4.rst)) rebuilt all four databases byte for
+byte, matched the sign-off inputs of release 1.0, its kit-update ECO and the
+grade at 1.1 to their records of run `release_3` (`runs/release_inputs/`), and
+signed off the grant hold's database, whose bench had changed: **SIGNOFF
+PASS** with `--release`, 30 checks, and its own checks 6 of 6. The run took
+220 minutes, not the three hours aimed at, because that one sign-off alone
+takes three hours (below).
+
 **Release 1.2 is commit 4dd6158.** One `make signoff` in a fresh clone of
 4dd6158 with an empty `build/` (run `release_3`,
 [runs/release_3.rst](runs/release_3.rst)) gave **SIGNOFF PASS** with
@@ -52,8 +65,8 @@ netlist. In this session all three rebuilt byte for byte from an empty
 change no RTL, constraint or layout input. Its databases are signed off again
 in release 1.1's run with the constraints that they were signed off with.
 
-`signoff/pending` is absent: no sign-off item is known to fail. One bench
-test, `hold_owed_idle`, fails on the patched RTL and is listed below. `rce`
+`signoff/pending` is absent: no sign-off item is known to fail, and no bench
+test fails. `rce`
 is the only level and is flat, so its own timing is flat timing. The released
 RTL is frozen at commit 94ec6bf; the only change since, bfb59da, qualifies the
 assertions by reset. The grant hold is a patch on a copy
@@ -63,11 +76,12 @@ first three databases from the released RTL.
 ## Targets and results
 
 Every figure is from run `release_3` at 4dd6158 unless another run is named
-(the first three databases' equal run `release_2`'s at 10f4d31);
+(the first three databases' equal run `release_2`'s at 10f4d31, and the grant
+hold's setup, hold, power and worst drop equal run `release_4`'s at 5847422);
 the runs are described in [runs/](runs/) and listed in `runs/runs.csv`.
 Figures are sign-off's unless marked "flow" or "own check".
 
-| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; layout as committed in aec4c53, patch as at 7f0fe2a) |
+| Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC; layout as committed in aec4c53, patch's RTL as at 7f0fe2a, bench as at 0fcf06d) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
 | Setup, SS, both modes | met | +20.4 ps (dp_rst_n into its synchronizer); core_clk +79.4 ps, dp_clk +151.6 ps | +9.8 ps (dp_rst_n into its synchronizer); core_clk +61.0 ps, dp_clk +134.8 ps | +60.1 ps (gnt_ready into its skid buffer); dp_clk +157.8 ps, reset pins +121.6 ps | +60.8 ps (gnt_ready into its skid buffer) |
@@ -103,6 +117,20 @@ Chip integration must merge the macro's layout and run DRC again
 
 ## What is closed and open
 
+Closed at release 1.2.1: the idle rule of an entry that owes a size-0 grant,
+written into the interface page for every database and tested by
+`hold_owed_idle` and `owed_stall` in the grant hold's `hold` run, with
+`make test-bench-owed-idle` failing a copy of the RTL with the earlier
+reading; `make signoff` signing off only the databases whose sign-off inputs
+differ from their last passing release run, and `make signoff-all` all four
+([runs/signoff_times.rst](runs/signoff_times.rst), each check's time in
+`release_3` and `release_4`); the grant hold's views compared with the
+grade's ([runs/views_me1.rst](runs/views_me1.rst): Liberty values moved by up
+to 0.94 ps, so a chip reads the new files); the power of release 1.0 and the
+grade by group ([runs/power_groups.rst](runs/power_groups.rst)); the ECO
+flows' shared steps in one place; the findings on release 1.2, each with its
+row in [doc/design_review.rst](doc/design_review.rst).
+
 Closed at release 1.2: the grant hold specified (interface
 page, section Grant hold; the plan's section The grant hold), modelled,
 patched into a copy of the RTL and tested by eleven bench tests, ten of which
@@ -111,8 +139,8 @@ in the metal layers of the grade's routed database with nine spare cells,
 routing only the 22 changed nets; signed off with `--release` in one `make signoff` of all four databases,
 with its own checks (6 of 6); its views target and integration notes;
 the four findings on release 1.1, each with its row in
-[doc/design_review.rst](doc/design_review.rst). Open: the bench test
-`hold_owed_idle`, which fails (below).
+[doc/design_review.rst](doc/design_review.rst). The bench test
+`hold_owed_idle` failed then, and the specification was corrected at 1.2.1.
 
 ![The grade's routed layout with the 22 nets of the grant hold drawn in cyan](doc/layout_routed_900_me1.png)
 
@@ -135,11 +163,14 @@ kit ([runs/kit_damage.rst](runs/kit_damage.rst)), the ECO by script
 
 Open, or known weaknesses:
 
-- The bench test `hold_owed_idle` fails on the patched RTL: an entry at its
-  limit that owes a size-0 grant counts as eligible in the RTL, so under a
-  hold it is not given up as idle, while the interface page defines
-  eligibility by a grant size above zero. It is kept out of sign-off's runs
-  until the specification says which is meant.
+- A release run takes about 3.7 hours when it signs off one database
+  (`release_4`), because that database's constraint audits take about 160
+  minutes by themselves, as long alone as beside another run; on 23 December
+  the grade's took 77. Why the audits slowed was not found. `make
+  signoff-all` (four databases) was not run at 1.2.1; in `release_3` it took
+  5 h 16 min.
+- A chip that takes the grant hold's database must read its own Liberty
+  files: their values differ from the grade's at 1.1 by up to 0.94 ps.
 - Two mutants of the scheduler's copy of the hold (not reset, reset to 1)
   survive; they differ from the design only in a cycle in which no pick can
   happen (argued in runs/grant_hold_me1.rst).
@@ -189,7 +220,10 @@ project; `.ci/run` checks that each tool is there.
 | `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
 | `make me1 GRADE=900`, `make me1-views GRADE=900` | The grant hold in the metal layers of the grade's routed database (`eco/grant_hold_me1.txt`), in `build/flow_900/me1/`, the changed RTL synthesized for the equivalence check, and its views; `make me1-source` applies `eco/grant_hold.patch` to a copy in `build/grant_hold/`; `make me1-image GRADE=900` draws the changed nets over the grade's routed layout |
 | `make check-grant-hold` | The hold's bench run on a routed netlist (`CHECK_NETLIST`); `make test-check-grant-hold GRADE=900` sees it fail on the grade's netlist at 1.1 |
-| `make signoff` | Everything above from a clean checkout, then `signoff run --release` on the four databases in two lanes of two runs, and the own checks on each netlist (logs in `build/signoff_*.log`); about five hours (run `release_3`), most of it the constraint audits of the two grade databases |
+| `make signoff` | Everything above from a clean checkout; then each database's sign-off inputs are compared with the record of its last passing release run (`runs/release_inputs/`), and `signoff run --release` with the own checks runs only on those that differ, at most two at a time (logs in `build/signoff_*.log`, comparisons in `build/release_match_*.log`, new records in `build/release_inputs/`) |
+| `make signoff-all` | The same, with all four databases signed off whatever their records say; about five hours (run `release_3`), most of it the constraint audits of the two grade databases |
+| `make release-match-PART` | One database's inputs against its record (PART: `release_1.0`, `release_1.0_eco`, `grade_900`, `grade_900_me1`); `make test-release-match` sees the comparison fail on a changed input |
+| `make me1-views-diff GRADE=900` | The grant hold's views against the grade's at 1.1: abstract, timing models, pass-through pin order and SDCs; `make test-check-views-diff GRADE=900` sees it fail on bad copies |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
 | `make doc-image` | The README's floorplan picture and the routed picture |
 
