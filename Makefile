@@ -162,16 +162,23 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 
 # The whole sign-off from a clean checkout: release 1.0's database and its
 # kit-update ECO, the 900 MHz grade as released at 1.1, and the grade with the
-# grant hold made in its metal layers, each with its views. The two builds run
-# side by side once the kit update's files are made. Each database is then
-# compared with the record of its last passing release run (runs/release_inputs):
-# a database whose sign-off inputs all match is not signed off again, and every
-# other one gets a run of its own with --release and the own checks on its
-# netlist. make signoff-all signs off all four. Runs start longest first, at
-# most SIGNOFF_AT_ONCE at a time, and each logs to build/signoff_PART.log.
+# grant hold made in its metal layers, each with its views. Once the kit
+# update's files are made, each database goes its own way: it is built (the
+# release family's two one after the other, beside the grade family's two),
+# compared with the record of its last passing release run
+# (runs/release_inputs) and, where any sign-off input differs, signed off at
+# once with --release and the own checks on its netlist. A database that
+# matches is not signed off again. A sign-off thus starts as soon as its own
+# database exists rather than after the last build, and at most
+# SIGNOFF_AT_ONCE run at a time, each in a slot of its own (flock), since two
+# whole runs are what the memory is known to hold. Each logs to
+# build/signoff_PART.log and build/release_PART.log has the part's times.
+# SIGNOFF_ALWAYS names parts signed off whatever their records say; make
+# signoff-all names all four.
 SIGNOFF_JOBS = 7
 SIGNOFF_AT_ONCE = 2
 SIGNOFF_PARTS = grade_900_me1 grade_900 release_1.0_eco release_1.0
+SIGNOFF_ALWAYS =
 RELEASE_RUN = unnamed
 RELEASE_RECORDS = runs/release_inputs
 GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
@@ -198,37 +205,59 @@ part_own_grade_900_me1 = $(OWN_CHECK_FILES) build/flow_900/me1/final/$(DESIGN).v
   build/flow_900/scan_stitch/chains.txt build/flow_900/final/$(DESIGN).def build/flow_900/me1/final/$(DESIGN).def \
   $(KIT_BANNED) $(ME1_RTL) $(HOLD_BENCH) flow/me1.mk
 
-.PHONY: signoff-all signoff-builds build-release build-900 signoff-summary $(addprefix signoff-,$(SIGNOFF_PARTS)) \
+.PHONY: signoff-all signoff-builds signoff-summary $(addprefix signoff-,$(SIGNOFF_PARTS)) \
+  $(addprefix build-part-,$(SIGNOFF_PARTS)) $(addprefix release-part-,$(SIGNOFF_PARTS)) \
   $(addprefix release-match-,$(SIGNOFF_PARTS)) $(addprefix release-record-,$(SIGNOFF_PARTS)) test-release-match
 signoff:
 	$(MAKE) --no-print-directory kit-files
-	$(MAKE) --no-print-directory -j2 signoff-builds
-	@rm -f build/signoff_parts.txt; touch build/signoff_parts.txt; \
-	for part in $(SIGNOFF_PARTS); do \
-	  if $(MAKE) --no-print-directory release-match-$$part > build/release_match_$$part.log 2>&1; then \
-	    echo "$$part: $$(grep '^RESULT' build/release_match_$$part.log)"; \
-	  else echo "$$part: sign-off inputs differ, signed off"; grep '^FAIL' build/release_match_$$part.log | head -20; \
-	    echo $$part >> build/signoff_parts.txt; fi; \
-	done
-	@status=0; parts=$$(cat build/signoff_parts.txt); \
-	if [ -n "$$parts" ]; then $(MAKE) --no-print-directory -j$(SIGNOFF_AT_ONCE) -k $$(printf 'signoff-%s ' $$parts) || status=1; fi; \
-	$(MAKE) --no-print-directory signoff-summary; exit $$status
+	@rm -f build/signoff_parts.txt build/signoff_slot_*; touch build/signoff_parts.txt
+	@status=0; $(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) -k $(addprefix release-part-,$(SIGNOFF_PARTS)) \
+	  || status=1; $(MAKE) --no-print-directory signoff-summary; exit $$status
 signoff-all:
-	$(MAKE) --no-print-directory kit-files
-	$(MAKE) --no-print-directory -j2 signoff-builds
-	@printf '%s\n' $(SIGNOFF_PARTS) > build/signoff_parts.txt
-	@status=0; $(MAKE) --no-print-directory -j$(SIGNOFF_AT_ONCE) -k $(addprefix signoff-,$(SIGNOFF_PARTS)) || status=1; \
-	$(MAKE) --no-print-directory signoff-summary; exit $$status
+	$(MAKE) --no-print-directory signoff SIGNOFF_ALWAYS="$(SIGNOFF_PARTS)"
 signoff-summary:
-	@for part in $(SIGNOFF_PARTS); do echo "== $$part"; \
+	@for part in $(SIGNOFF_PARTS); do echo "== $$part"; cat build/release_$$part.log; \
 	  if grep -qx $$part build/signoff_parts.txt; then \
-	    grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed|recorded)' build/signoff_$$part.log; \
-	  else grep '^RESULT' build/release_match_$$part.log; fi; done
-signoff-builds: build-release build-900
-build-release:
-	$(MAKE) --no-print-directory final views eco eco-views
-build-900:
-	$(MAKE) --no-print-directory GRADE=900 final views design me1 me1-views
+	    grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed|recorded)' build/signoff_$$part.log; fi; done
+
+# Builds of each part, the stages of each one at a time. A part's builds wait
+# for those of the part that it starts from.
+build_part_release_1.0 = final views
+build_part_release_1.0_eco = eco eco-views
+build_part_grade_900 = GRADE=900 final views design
+build_part_grade_900_me1 = GRADE=900 me1 me1-views
+build-part-release_1.0_eco: build-part-release_1.0
+build-part-grade_900_me1: build-part-grade_900
+signoff-builds: $(addprefix build-part-,$(SIGNOFF_PARTS))
+$(foreach part,$(SIGNOFF_PARTS),$(eval build-part-$(part): ; $$(MAKE) --no-print-directory -j1 $$(build_part_$(part))))
+
+# A part's own checks read release 1.0's database too where they count what
+# changed from it
+release-part-grade_900: build-part-release_1.0
+
+# $(call in_slot,COMMAND): COMMAND once one of the SIGNOFF_AT_ONCE slots is
+# free, with its exit status. flock gives 75 for a slot that is taken.
+in_slot = status=75; while [ $$status -eq 75 ]; do \
+  for slot in $$(seq 1 $(SIGNOFF_AT_ONCE)); do \
+    flock -n -E 75 build/signoff_slot_$$slot $(1); status=$$?; test $$status -eq 75 || break; \
+  done; test $$status -ne 75 || sleep 20; done; test $$status -eq 0
+
+# $(call release_part,PART): the part once built, matched or signed off
+clock_now = date -u +%H:%M:%S
+define release_part
+release-part-$(1): build-part-$(1)
+	@log=build/release_$(1).log; echo "built $$$$($$(clock_now))" > $$$$log; \
+	if echo " $$(SIGNOFF_ALWAYS) " | grep -q " $(1) "; then \
+	  echo "sign-off asked for, records not compared" >> $$$$log; \
+	elif $$(MAKE) --no-print-directory release-match-$(1) > build/release_match_$(1).log 2>&1; then \
+	  echo "matched $$$$($$(clock_now)): $$$$(grep '^RESULT' build/release_match_$(1).log)" >> $$$$log; \
+	  echo "$(1): $$$$(grep '^RESULT' build/release_match_$(1).log)"; exit 0; \
+	else echo "sign-off inputs differ $$$$($$(clock_now))" >> $$$$log; grep '^FAIL' build/release_match_$(1).log | head -20 >> $$$$log; fi; \
+	echo $(1) >> build/signoff_parts.txt; echo "$(1): signed off, log in build/signoff_$(1).log"; \
+	$$(call in_slot,sh -c 'echo "sign-off started $$$$($$(clock_now))" >> $$$$0; $$(MAKE) --no-print-directory -j1 signoff-$(1)' $$$$log); \
+	echo "sign-off ended $$$$($$(clock_now)), status $$$$status" >> $$$$log; exit $$$$status
+endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call release_part,$(part))))
 
 # $(call signoff_part,PART,OWN CHECKS): the part's run with --release, its own
 # checks, and, when both pass, the record of its inputs in build/release_inputs
