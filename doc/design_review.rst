@@ -546,3 +546,17 @@ A reading of release 1.2 at 1bbaa20 found the faults below.
        the audits slowed since 23 December was not found.
      - ``make test-release-match``; runs/release_4.rst (220 minutes);
        runs/signoff_times.rst
+   * - The audits' doubling since 23 December had no cause on record, and a
+       changed database's sign-off still waited for every other build.
+     - medium
+     - Cause: the machine instance started on 24 December runs the same
+       commits' CI 2.25 and 2.41 times as long as the earlier one did, in
+       tools that the sign-off command does not run as well as in those it
+       does, so the audits are slow because its cores are, and no setting
+       of the run recovers that (huge pages did not). ``make signoff`` now
+       builds, compares and signs off each database in a lane of its own,
+       so a sign-off starts once its own database is built, at most two at
+       a time. On this instance a release run with one grade sign-off
+       still takes about three and a half hours.
+     - CI of d8bad51 and d33476c run again (runs/signoff_times.rst, section
+       Cause); run ``release_5`` (runs/release_5.rst)

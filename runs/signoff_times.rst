@@ -268,7 +268,8 @@ The candidates were weighed as follows.
 
 The records therefore show that the audits of every database ran about twice
 as long in release_3 as in the runs of 23 December, with no wait for CPU,
-memory or disk that the kernel saw. They cannot show why. A slower audit in
+memory or disk that the kernel saw. They cannot show why by themselves; the
+section Cause, below, settles it by running the same commits again. A slower audit in
 the sign-off installed when the machine started on 24 December, or slower
 cores under a shared cache and memory, are both consistent with them, and no
 record separates the two. ``so_me1_full`` on the morning of 24 December
@@ -367,3 +368,62 @@ Not checked: the peak memory of release_3's runs, the threads actually busy
 at each moment there (only upper bounds are given above), the audits' own CPU
 time, and four whole sign-offs under the new arrangement (``make
 signoff-all`` was not run).
+
+Cause
+-----
+
+The machine that ran ``so_me1_full``, ``release_3``, ``release_4`` and
+everything since is one instance, started at 04:00 UTC on 24 December (its
+uptime). Every run with the doubled times ran on it, and every run with the
+short times (``signoff_3``, ``release_1``, ``so900_full``, ``release_2``, the
+last of them ending at 23:06 on 23 December) ran before it started. The
+sign-off command and the other tools were installed when it started, so the
+instance and the installation changed at the same moment. To tell the two
+apart, two commits whose CI had run on the earlier instance were run again
+here, each with ``.ci/run`` in a fresh clone with an empty HOME, one after
+the other, with nothing else on the machine (25 December, 03:45 to 04:20
+UTC):
+
+.. list-table:: The same CI on both instances (wall time)
+   :header-rows: 1
+
+   * - Commit
+     - Earlier instance (CI at landing)
+     - This instance
+     - Ratio
+   * - d8bad51 (release 1.0 landed, 23 December)
+     - 352 s
+     - 847 s (user 3462 s, system 128 s)
+     - 2.41
+   * - d33476c (release 1.1 landed, 24 December 01:10)
+     - 395 s
+     - 889 s (user 3521 s, system 124 s)
+     - 2.25
+
+The CI runs sign-off's function checks and its early checks, but also
+synthesis, the layout tool through detailed placement, the equivalence
+check and the own checks' simulations, none of which the sign-off command
+runs. They all got slower together, by about as much as the audits did
+(2.1 to 2.4 times in release_3). Builds agree: release 1.0 and its ECO with
+their views took 15 minutes in ``release_1``; in ``release_4`` the same
+databases, byte for byte, were done 38 minutes in, beside the grade's
+builds.
+
+So the doubling is the speed of this machine instance, for single-threaded
+work of every tool, and not the sign-off command's version, its audit, or
+what ran beside it. This instance reports 15 virtual cores of an AMD EPYC of
+family 23, model 1 (the first Zen generation) at 1996 MHz under KVM, with 8
+MB of L3 cache. What the earlier instance had was not recorded.
+
+A probe of memory pages was run too, since the audits hold about 3 GB each
+and a virtual machine pays more for each page-table miss. One OpenROAD
+session read the grant hold's routed DEF with the SS libraries, its SS SPEF
+and the grade's functional constraints and timed it once on one thread: 405
+s with the default allocator, 427 s with glibc's huge-page tunable
+(``glibc.malloc.hugetlb=1``, which put 1.4 GB into huge pages), run side by
+side. Huge pages do not recover the time, so no allocator setting of the
+release run was changed.
+
+What follows for the release run is in runs/release_5.rst: the only time a
+run can still save is the wait between a database's own build and its
+sign-off.

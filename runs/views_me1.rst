@@ -131,6 +131,24 @@ hold's own sign-off (run ``release_3``) still meets every port budget of
 *Integration notes*, section Clocks and port budgets, so a chip that was
 closed against those budgets keeps them.
 
+Release run's views
+-------------------
+
+The comparison was run again on the views of run ``release_4`` (make
+signoff at 5847422, fresh clone, its own build folder), with ``make
+me1-views-diff GRADE=900`` in that clone on 25 December (30 s on one core).
+It printed the same result line, with the same counts in each model:
+
+.. code-block:: text
+
+   lef: 1521 pins with 1870 shapes and 15 obstructions on 15 layers compared, SIZE 237.33 BY 158.22
+   RESULT views_diff FAIL differences: 252 in func_ff, 430 in func_ss, 371 in func_tt, 252 in shift_ff,
+   430 in shift_ss, 371 in shift_tt (10 files, allowed: 6 (func_ff, shift_ff))
+
+Each of the grant hold's view files of release_4 has the MD5 of the file of
+the same name compared above, so the release's views are those described
+here.
+
 Not checked
 -----------
 
