@@ -550,13 +550,15 @@ A reading of release 1.2 at 1bbaa20 found the faults below.
        changed database's sign-off still waited for every other build.
      - medium
      - Cause: the machine instance started on 24 December runs the same
-       commits' CI 2.25 and 2.41 times as long as the earlier one did, in
+       commits' CI 1.7 to 2.4 times as long as the earlier one did, in
        tools that the sign-off command does not run as well as in those it
        does, so the audits are slow because its cores are, and no setting
        of the run recovers that (huge pages did not). ``make signoff`` now
        builds, compares and signs off each database in a lane of its own,
        so a sign-off starts once its own database is built, at most two at
-       a time. On this instance a release run with one grade sign-off
-       still takes about three and a half hours.
+       a time. A release run with the grant hold's sign-off then took 173
+       minutes on this instance, with a sign-off 33 minutes shorter than
+       in release_4 for a reason not found; at release_4's speed it would
+       have taken about 206.
      - CI of d8bad51 and d33476c run again (runs/signoff_times.rst, section
        Cause); run ``release_5`` (runs/release_5.rst)

@@ -824,9 +824,9 @@ nothing else on the machine, about as long as beside another run in
 release_3, so running databases side by side costs no time but does not save
 any either, and two whole runs at a time are what the 47 GB are known to
 hold. The audits took half as long on the machine instance that ran the
-release runs of 23 December: the same commits' CI ran 2.25 and 2.41 times as
-long on the instance started on 24 December (runs/signoff_times.rst, section
-Cause), so a release run's length is set by the speed of the machine's cores
+release runs of 23 December: the same commits' CI ran 1.7 to 2.4 times as
+long on the instance started on 24 December, whose own speed varies by a
+third from hour to hour (runs/signoff_times.rst, section Cause), so a release run's length is set by the speed of the machine's cores
 for single-threaded work. Four databases in two lanes need two grade runs
 end to end, over five hours in release_3, and no order of the runs brings
 that near three hours on this instance.
@@ -835,8 +835,8 @@ Each database goes its own way in ``make signoff``: it is built,
 compared with its record and, where it differs, signed off at once, so that
 its sign-off does not wait for the other databases' builds. The grade
 family's databases, whose audits are the longest, are ready first (the grant
-hold's after about 27 minutes, against 38 for the last build). At most two
-sign-offs run at a time.
+hold's after 25 minutes in run release_5, against 36 for the last build).
+At most two sign-offs run at a time.
 
 A release therefore signs off only what changed. Each database has a record
 in runs/release_inputs of the inputs of its last passing release run: every
@@ -853,15 +853,16 @@ same files with the same command.
 A fifth database has no record, so a release that adds it signs off that
 database and any other whose inputs it changes. It joins SIGNOFF_PARTS with
 its build and configuration, and its sign-off starts once its own build
-ends, in one of the two slots. On this instance its own build and one sign-
-off take about three and a half hours (runs/release_5.rst), which leaves
-room in an eight-hour session for one or two new databases side by side but
-not for a second wave; on a machine of the earlier instance's speed a
-release run with two new databases would take under two hours. A change to
-an input that every database shares (the shared sign-off settings, a
-constraint file, the design description, the sign-off command itself) makes
-all of them differ, and ``make signoff-all`` would then take more than a
-session. Such a release is signed off in parts: ``make signoff
+ends, in one of the two slots. On this instance a database's own build and
+its sign-off took 173 minutes in run release_5 and 206 at release_4's
+sign-off speed (runs/release_5.rst), so one or two new databases side by
+side fit an eight-hour session, with a release run of about three to three
+and a half hours, but a second wave does not; on a machine of the earlier
+instance's speed a release run with two new databases would take under two
+hours. A change to an input that every database shares (the shared sign-off
+settings, a constraint file, the design description, the sign-off command
+itself) makes all of them differ, and ``make signoff-all`` would then take
+more than a session. Such a release is signed off in parts: ``make signoff
 SIGNOFF_PARTS="..."`` with at most two databases in each session, each
 part's records committed before the next part, and a last ``make signoff``
 that rebuilds everything and matches every database to those records.

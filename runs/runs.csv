@@ -38,3 +38,4 @@ release_3/rce_900,bfb59da,grade sign-off PASS --release at 1.111 ns and the rais
 release_3/rce_eco,bfb59da,ECO sign-off PASS --release at the raised RC (make signoff at 4dd6158),74845,12210,10782,237.330 x 158.220,,9.8 (worst of all groups),0.0,,,14.9,,0,0.988,1.276,0,7.3,release_3.rst
 release_3/rce_900_me1,patched copy,grant hold (metal-only ECO) sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 4dd6158),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_3.rst
 release_4/rce_900_me1,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 5847422; the other three matched to release_3),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,,1.872 (worst rail),0,8.6,release_4.rst
+release_5/rce_900_me1,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (make signoff at b8cd51f with SIGNOFF_ALWAYS=grade_900_me1; the other three matched to release_3),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,,1.872 (worst rail),0,8.6,release_5.rst

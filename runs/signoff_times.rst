@@ -380,9 +380,8 @@ last of them ending at 23:06 on 23 December) ran before it started. The
 sign-off command and the other tools were installed when it started, so the
 instance and the installation changed at the same moment. To tell the two
 apart, two commits whose CI had run on the earlier instance were run again
-here, each with ``.ci/run`` in a fresh clone with an empty HOME, one after
-the other, with nothing else on the machine (25 December, 03:45 to 04:20
-UTC):
+here, each with ``.ci/run`` in a fresh clone with an empty HOME (25
+December):
 
 .. list-table:: The same CI on both instances (wall time)
    :header-rows: 1
@@ -393,12 +392,24 @@ UTC):
      - Ratio
    * - d8bad51 (release 1.0 landed, 23 December)
      - 352 s
-     - 847 s (user 3462 s, system 128 s)
+     - 847 s at 04:06 (user 3462 s, system 128 s), beside a trial of the
+       make change for 6.5 of its 14 minutes
      - 2.41
    * - d33476c (release 1.1 landed, 24 December 01:10)
      - 395 s
-     - 889 s (user 3521 s, system 124 s)
+     - 889 s at 03:45 (user 3521 s, system 124 s), beside two
+       single-threaded probe sessions (below) for 7 of its 15 minutes
      - 2.25
+   * - d33476c again
+     - 395 s
+     - 665 s at 07:26, alone; the kernel's CPU stall counter grew by 1.0 s
+     - 1.68
+
+The two runs of d33476c on this instance differ by a third, more than two
+single-threaded sessions on 15 cores can take, and the guest saw no wait for
+its cores: this instance's speed itself changes from hour to hour, by causes
+outside the machine that no record here shows. Between about 1.7 and 2.4
+times as long as on the earlier instance covers every measurement.
 
 The CI runs sign-off's function checks and its early checks, but also
 synthesis, the layout tool through detailed placement, the equivalence
@@ -411,9 +422,12 @@ builds.
 
 So the doubling is the speed of this machine instance, for single-threaded
 work of every tool, and not the sign-off command's version, its audit, or
-what ran beside it. This instance reports 15 virtual cores of an AMD EPYC of
-family 23, model 1 (the first Zen generation) at 1996 MHz under KVM, with 8
-MB of L3 cache. What the earlier instance had was not recorded.
+what ran beside it. The change of its speed over time also fits the grant
+hold's sign-off running 18 % faster in release_5 than in release_4 on the
+same inputs, though no measurement ties the two. This instance reports 15
+virtual cores of an AMD EPYC of family 23, model 1 (the first Zen
+generation) at 1996 MHz under KVM, with 8 MB of L3 cache. What the earlier
+instance had was not recorded.
 
 A probe of memory pages was run too, since the audits hold about 3 GB each
 and a virtual machine pays more for each page-table miss. One OpenROAD
@@ -421,9 +435,16 @@ session read the grant hold's routed DEF with the SS libraries, its SS SPEF
 and the grade's functional constraints and timed it once on one thread: 405
 s with the default allocator, 427 s with glibc's huge-page tunable
 (``glibc.malloc.hugetlb=1``, which put 1.4 GB into huge pages), run side by
-side. Huge pages do not recover the time, so no allocator setting of the
-release run was changed.
+side at 03:51, beside the first CI run of d33476c. Huge pages do not recover
+the time, so no allocator setting of the release run was changed. The same
+session with the default allocator, alone at 07:18, took 299 s, the same
+quarter less as the CI (889 and 665 s).
 
-What follows for the release run is in runs/release_5.rst: the only time a
-run can still save is the wait between a database's own build and its
-sign-off.
+What follows for the release run: the only time a run can still save is the
+wait between a database's own build and its sign-off. Run ``release_5``
+(runs/release_5.rst, make signoff at b8cd51f, where each database is signed
+off as soon as it is built) started the grant hold's sign-off 25 minutes in,
+against 40 in release_4, and ended after 173 minutes. Its sign-off was also
+33 minutes shorter than release_4's on the same inputs (audits 133 minutes
+against 160, and most checks of the first hour 16 to 31 % sooner), for a
+reason that was not found; the per-check times are in runs/release_5.rst.

@@ -40,7 +40,22 @@ grade at 1.1 to their records of run `release_3` (`runs/release_inputs/`), and
 signed off the grant hold's database, whose bench had changed: **SIGNOFF
 PASS** with `--release`, 30 checks, and its own checks 6 of 6. The run took
 220 minutes, not the three hours aimed at, because that one sign-off alone
-takes three hours (below).
+took three hours.
+
+After release 1.2.1, `make signoff` builds, compares and signs off each
+database in a lane of its own, so that a sign-off starts as soon as its own
+database is built (commit b8cd51f; no database and no sign-off input
+changed). Run `release_5` ([runs/release_5.rst](runs/release_5.rst)), a
+`make signoff` in a fresh clone of b8cd51f with the grant hold's database
+signed off on request and the other three matched, took 173 minutes:
+**SIGNOFF PASS** with `--release`, 30 checks, own checks 6 of 6, the same
+checksums and figures as `release_4`. Its sign-off started 25 minutes in
+instead of 40, and ran 33 minutes shorter on the same inputs, which fits the
+instance's varying speed below but was not traced to it. The audits' doubling since 23 December is the speed of
+the machine instance started on 24 December, which ran the same commits' CI
+1.7 to 2.4 times as long as the earlier one, its speed varying by a third
+from hour to hour
+([runs/signoff_times.rst](runs/signoff_times.rst), section Cause).
 
 **Release 1.2 is commit 4dd6158.** One `make signoff` in a fresh clone of
 4dd6158 with an empty `build/` (run `release_3`,
@@ -77,7 +92,8 @@ first three databases from the released RTL.
 
 Every figure is from run `release_3` at 4dd6158 unless another run is named
 (the first three databases' equal run `release_2`'s at 10f4d31, and the grant
-hold's setup, hold, power and worst drop equal run `release_4`'s at 5847422);
+hold's setup, hold, power and worst drop equal those of runs `release_4` at
+5847422 and `release_5` at b8cd51f);
 the runs are described in [runs/](runs/) and listed in `runs/runs.csv`.
 Figures are sign-off's unless marked "flow" or "own check".
 
@@ -163,12 +179,15 @@ kit ([runs/kit_damage.rst](runs/kit_damage.rst)), the ECO by script
 
 Open, or known weaknesses:
 
-- A release run takes about 3.7 hours when it signs off one database
-  (`release_4`), because that database's constraint audits take about 160
-  minutes by themselves, as long alone as beside another run; on 23 December
-  the grade's took 77. Why the audits slowed was not found. `make
-  signoff-all` (four databases) was not run at 1.2.1; in `release_3` it took
-  5 h 16 min.
+- A release run that signs off one grade database takes three to three and a
+  half hours on this machine instance (173 minutes in `release_5`; its sign-off at
+  `release_4`'s speed would have made it 206), because that database's
+  constraint audits run 133 to 160 minutes on one core each; on 23 December,
+  on an instance 1.7 to 2.4 times as fast, the grade's took 77. `make
+  signoff-all` (four databases) was not run after 1.2; in `release_3` it
+  took 5 h 16 min, and on this instance it needs two waves of two sign-offs.
+- `make -n` on a sign-off target runs the sign-off, because its recipes call
+  make.
 - A chip that takes the grant hold's database must read its own Liberty
   files: their values differ from the grade's at 1.1 by up to 0.94 ps.
 - Two mutants of the scheduler's copy of the hold (not reset, reset to 1)
@@ -220,8 +239,8 @@ project; `.ci/run` checks that each tool is there.
 | `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
 | `make me1 GRADE=900`, `make me1-views GRADE=900` | The grant hold in the metal layers of the grade's routed database (`eco/grant_hold_me1.txt`), in `build/flow_900/me1/`, the changed RTL synthesized for the equivalence check, and its views; `make me1-source` applies `eco/grant_hold.patch` to a copy in `build/grant_hold/`; `make me1-image GRADE=900` draws the changed nets over the grade's routed layout |
 | `make check-grant-hold` | The hold's bench run on a routed netlist (`CHECK_NETLIST`); `make test-check-grant-hold GRADE=900` sees it fail on the grade's netlist at 1.1 |
-| `make signoff` | Everything above from a clean checkout; then each database's sign-off inputs are compared with the record of its last passing release run (`runs/release_inputs/`), and `signoff run --release` with the own checks runs only on those that differ, at most two at a time (logs in `build/signoff_*.log`, comparisons in `build/release_match_*.log`, new records in `build/release_inputs/`) |
-| `make signoff-all` | The same, with all four databases signed off whatever their records say; about five hours (run `release_3`), most of it the constraint audits of the two grade databases |
+| `make signoff` | Everything above from a clean checkout, each database in a lane of its own: once built, its sign-off inputs are compared with the record of its last passing release run (`runs/release_inputs/`), and where they differ `signoff run --release` with the own checks starts at once, at most two at a time (times in `build/release_*.log`, logs in `build/signoff_*.log`, comparisons in `build/release_match_*.log`, new records in `build/release_inputs/`); `SIGNOFF_ALWAYS="PART ..."` signs off the named databases whatever their records say |
+| `make signoff-all` | The same, with all four databases signed off; about five hours (run `release_3`), most of it the constraint audits of the two grade databases |
 | `make release-match-PART` | One database's inputs against its record (PART: `release_1.0`, `release_1.0_eco`, `grade_900`, `grade_900_me1`); `make test-release-match` sees the comparison fail on a changed input |
 | `make me1-views-diff GRADE=900` | The grant hold's views against the grade's at 1.1: abstract, timing models, pass-through pin order and SDCs; `make test-check-views-diff GRADE=900` sees it fail on bad copies |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
