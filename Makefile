@@ -210,14 +210,14 @@ part_own_grade_900_me1 = $(OWN_CHECK_FILES) build/flow_900/me1/final/$(DESIGN).v
   $(addprefix release-match-,$(SIGNOFF_PARTS)) $(addprefix release-record-,$(SIGNOFF_PARTS)) test-release-match
 signoff:
 	$(MAKE) --no-print-directory kit-files
-	@rm -f build/signoff_parts.txt build/signoff_slot_*; touch build/signoff_parts.txt
+	@rm -f build/signoff_slot_*
 	@status=0; $(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) -k $(addprefix release-part-,$(SIGNOFF_PARTS)) \
 	  || status=1; $(MAKE) --no-print-directory signoff-summary; exit $$status
 signoff-all:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ALWAYS="$(SIGNOFF_PARTS)"
 signoff-summary:
 	@for part in $(SIGNOFF_PARTS); do echo "== $$part"; cat build/release_$$part.log; \
-	  if grep -qx $$part build/signoff_parts.txt; then \
+	  if ! grep -q '^matched' build/release_$$part.log; then \
 	    grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed|recorded)' build/signoff_$$part.log; fi; done
 
 # Builds of each part, the stages of each one at a time. A part's builds wait
@@ -253,7 +253,7 @@ release-part-$(1): build-part-$(1)
 	  echo "matched $$$$($$(clock_now)): $$$$(grep '^RESULT' build/release_match_$(1).log)" >> $$$$log; \
 	  echo "$(1): $$$$(grep '^RESULT' build/release_match_$(1).log)"; exit 0; \
 	else echo "sign-off inputs differ $$$$($$(clock_now))" >> $$$$log; grep '^FAIL' build/release_match_$(1).log | head -20 >> $$$$log; fi; \
-	echo $(1) >> build/signoff_parts.txt; echo "$(1): signed off, log in build/signoff_$(1).log"; \
+	echo "$(1): signed off, log in build/signoff_$(1).log"; \
 	$$(call in_slot,sh -c 'echo "sign-off started $$$$($$(clock_now))" >> $$$$0; $$(MAKE) --no-print-directory -j1 signoff-$(1)' $$$$log); \
 	echo "sign-off ended $$$$($$(clock_now)), status $$$$status" >> $$$$log; exit $$$$status
 endef
