@@ -826,17 +826,18 @@ any either, and two whole runs at a time are what the 47 GB are known to
 hold. The audits took half as long on the machine instance that ran the
 release runs of 23 December: the same commits' CI ran 1.7 to 2.4 times as
 long on the instance started on 24 December, whose own speed varies by a
-third from hour to hour (runs/signoff_times.rst, section Cause), so a release run's length is set by the speed of the machine's cores
-for single-threaded work. Four databases in two lanes need two grade runs
+third from hour to hour (runs/signoff_times.rst, section Cause), so a
+release run's length is set by the speed of the machine's cores for
+single-threaded work. Four databases in two lanes need two grade runs
 end to end, over five hours in release_3, and no order of the runs brings
 that near three hours on this instance.
 
 Each database goes its own way in ``make signoff``: it is built,
 compared with its record and, where it differs, signed off at once, so that
-its sign-off does not wait for the other databases' builds. The grade
-family's databases, whose audits are the longest, are ready first (the grant
-hold's after 25 minutes in run release_5, against 36 for the last build).
-At most two sign-offs run at a time.
+its sign-off does not wait for the other databases' builds. In run
+release_5 the grant hold's database, whose audits are among the longest,
+was ready after 25 minutes, against 36 for the last build. At most two
+sign-offs run at a time.
 
 A release therefore signs off only what changed. Each database has a record
 in runs/release_inputs of the inputs of its last passing release run: every
