@@ -2137,6 +2137,39 @@ module rce_tb;
     send(data_desc(11'(s), 16'd4, 16'h0fff, 5'd2, junk()));
     check_last_ack(s, 16'd4, 16'h1001, 64'd0, 1'b1, 1'b0, "records 0fff and 1000");
 
+    // The limit space comes from the signed difference G - C and the window
+    // space from G - B, each on its own, and a credit edge far behind both is
+    // granted up to B + 64
+    step("credit edges far from base and consumed");
+    begin
+      longint t1;
+      int r;
+      t1 = cycle;
+      write_state(330, 4'd15, 12'd100, 16'h3000, 16'hbf00, 16'h4000);
+      write_state(331, 4'd15, 12'd100, 16'h803f, 16'h0000, 16'h8000);
+      write_state(332, 4'd15, 12'd1000, 16'h0c00, 16'h1000, 16'h1000);
+      wait_sent();
+      cycles(300);
+      expect_grants(330, t1, 16'h3000, 0, 0, 0, 0, "G 28,928 ahead of C");
+      expect_grants(331, t1, 16'h803f, 1, 1, 0, 0, "G 63 ahead of B and 32,705 behind C");
+      expect_grants(332, t1, 16'h0c00, 1000, 1000, 0, 0, "G 1,024 behind B and C");
+
+      // The sender sends 250 records beyond its credit while its first grants
+      // wait in the link, so its entry sees G fall 218 behind B
+      r = 333;
+      t1 = cycle;
+      gnt_hold_low = 1'b1;
+      write_state(r, 4'd15, 12'd2000, 16'h1000, 16'h1000, 16'h1000);
+      wait_sent();
+      cycles(40);
+      for (int i = 0; i < 25; i++)
+        send(data_desc(11'(r), 16'(i + 1), 16'h1000 + 16'(10 * i), 5'd10, junk()));
+      wait_responses();
+      gnt_hold_low = 1'b0;
+      cycles(200);
+      expect_grants(r, t1, 16'h1000, 314, 314, 0, 0, "G 218 behind B in a resident entry");
+    end
+
     step("bad counts and disabled");
     send(data_desc(11'(s), 16'd5, 16'h1001, 5'd0, junk()));
     send(data_desc(11'(s), 16'd6, 16'h1001, 5'd17, junk()));
