@@ -259,6 +259,9 @@ Acknowledgments and configuration read responses share the ``ack_`` link.
    * - 125:115
      - sender ID
      - zero
+   * - 114:112
+     - zero
+     - zero
    * - 111:96
      - packet sequence, echoed
      - zero
@@ -382,8 +385,10 @@ is 0, the engine picks one eligible entry round-robin and issues its grant, addi
 taking it from D. The same sender can be granted on consecutive cycles. A grant
 of size 0 that a request asked for is sent from the entry's current G, and
 goes in the same round-robin order; if the grant size is above zero by then,
-a normal grant serves instead. The credit edge therefore never passes B + 64 or C +
-4 x (L + 1) at the time of the grant, and never moves back.
+a normal grant serves instead. Requests that reach a resident entry before its
+owed grant of size 0 leaves share that one grant. The credit edge therefore
+never passes B + 64 or C + 4 x (L + 1) at the time of the grant, and never
+moves back.
 
 The order of grants between different senders is free. Per sender, grants
 leave in the order of their credit edges.
@@ -565,8 +570,12 @@ their sender, bank or type. In particular:
   other, whatever their distance;
 - a configuration read returns the value left by every earlier descriptor, and
   a write is seen by every later one;
-- a change of ``QUANTUM``, ``IDLE_LIMIT`` or ``RESIDENCY_LIMIT`` acts on
-  grants from a few cycles after the write; the exact cycle is free;
+- after a write of ``QUANTUM`` carried out at edge w (as in Grant hold), every
+  grant taken into the grant link's output buffer from edge w + 2 on has the
+  new quantum;
+- a write carried out at edge w that changes ``IDLE_LIMIT`` or
+  ``RESIDENCY_LIMIT`` restarts the idle and residency counts of every resident
+  entry with the new values at edge w + 2;
 - a grant, an active-set entry update and a write-back of one sender never
   lose one another's changes.
 
@@ -578,13 +587,20 @@ cycle and issues one grant per cycle on a uniform mix of senders. It lowers
 ``hdr_ready`` when the acknowledgment queue, a write buffer or the queue of
 size-0 grants could overflow, while a descriptor waits at C1 (a distance-one
 wait, a hold for an active-set write-back or admission, or a bank held for a
-scheduler op that has waited 8 cycles), and during a reset.
+scheduler op that has waited 8 cycles), and during a reset. While two grants
+wait in the queue of size-0 grants, which needs ``gnt_ready`` low, no
+descriptor leaves the intake's skid buffer (C0), including those already
+accepted into it, so their responses wait for the grant link too. The
+transmit scheduler must therefore not hold ``gnt_ready`` low while it waits
+for a response.
 
 Let a be the edge at which a data or configuration read descriptor is
 accepted. When it meets no hold and the queue ahead of it is empty,
 ``ack_valid`` for its response is first high in the cycle after edge a + 6, so
 with ``ack_ready`` high the response is taken at edge a + 7. On a uniform mix
-of senders with ``ack_ready`` high, the response is taken by edge a + 9.
+of senders with ``ack_ready`` high, the response is taken by edge a + 9,
+except behind a full write buffer, which a burst of descriptors to one bank
+causes for a few descriptors in 10,000.
 A descriptor for the sender of the descriptor just before it waits one cycle.
 A descriptor for a sender whose active-set entry is being written back or
 admitted waits until that ends. A configuration access to a state word counts
@@ -624,9 +640,10 @@ Core reset, ``core_rst_n``:
 
 Pass-through reset, ``dp_rst_n``:
 
-- Stage registers whose clock edge comes from edge 3 of the fall up to and
-  including edge 2 of the rise load zero into their sideband bits. The data
-  bits are never reset.
+- The stage registers load zero into their sideband bits at every edge that
+  comes two edges after one at which the pin is seen low. For a long pulse
+  these are the edges from edge 3 of the fall up to and including edge 2 of
+  the rise. The data bits are never reset.
 - ``pt_out_side`` is therefore zero from the cycle after edge 3 of the fall,
   and shows the sideband of ``pt_in_side`` sampled at edge 3 of the rise from
   the cycle after edge 4 of the rise.

@@ -285,9 +285,8 @@ dp_clk     1.00 ns, asynchronous to core_clk   10 ns
 The modes ``func`` and ``shift`` have an SDC each. Setup uncertainty is 30 ps
 and hold uncertainty 10 ps on both clocks, with 5% OCV on cells and nets and
 10% on the typical-only SRAM model. Setup is timed at SS (0.63 V, 100 C) and
-hold at SS and FF. Nothing crosses between the clocks, so they are declared
-asynchronous, and the only other exception is each reset pin's path into its
-synchronizer.
+hold at SS and FF. Nothing crosses between the clocks, so no constraint relates
+them. The only exception is each reset pin's path into its synchronizer.
 
 Each reset pin passes a two-flop synchronizer of scan flops on its own clock,
 and everything behind it is reset synchronously, because ASAP7 has no scan flop
@@ -625,12 +624,13 @@ base + 64, so at most 64 of its records are granted and not yet received. With
 n records per header and a loop of L cycles from the acceptance of a header,
 through the grant that it frees, to the acceptance of the sender's next header,
 one sender gets at most 64 / (n x L) headers per cycle. The engine's share of
-the loop is 7 cycles, from acceptance at edge a to the grant's transfer at edge
-a + 7 at the earliest, because the C4 broadcast at edge a + 5 is picked in the
-next cycle. For example, n = 16 and L = 8 give one header every two cycles, and
-L = 9 gives 0.44 headers per cycle. The bench's ``single`` run measures a mean
-loop of 9.1 cycles with its sender's own turnaround, and 440 headers per 1,000
-cycles, which is its bound.
+the loop is 8 cycles, from acceptance at edge a to the grant's transfer at edge
+a + 8 at the earliest. The scheduler applies the C4 broadcast at edge a + 5,
+works out the entry's room in the next cycle and picks the grant into the
+output buffer at edge a + 7. With n = 16 the shortest loop, L = 9, gives 0.44
+headers per cycle. The bench's ``single`` run measures a mean loop of 9.1
+cycles with its sender's own turnaround, and 440 headers per 1,000 cycles,
+which is its bound.
 
 The 900 MHz grade
 -----------------

@@ -112,7 +112,7 @@ Figures are sign-off's unless marked "flow" or "own check".
 | Standard cells changed by the ECO | at most 15% | | 4,844 of 72,239 (6.71%), none moved (own check) | | 0 added, removed, resized or moved (frozen); 9 spares connected |
 | Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen; own check) | ports, pins, order, outline unchanged (frozen) | ports, pins, order, outline, clock tree, base layers, M8/M9/V7/V8 unchanged (frozen) |
 | Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`) | the same RTL | 999 and 1,000 at 1.111 ns | 999 and 1,000 at 1.111 ns, hold clear |
-| Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix | the same RTL | the same RTL | the same RTL there |
+| Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix except behind a full write buffer (a few descriptors in 10,000) | the same RTL | the same RTL | the same RTL there |
 | Cells | about 50,000 at synthesis | 51,754 at synthesis, 72,239 placed (own check) | 74,845 | 53,788 at synthesis, 74,291 placed | 53,718 at synthesis of the changed RTL; placed cells as the grade |
 | Spare cells | | none | none | 12 groups, 168 cells | 159 left of 168 |
 | Die | 1.5:1, at most 37,600 um2 | 237.33 x 158.22 um (37,550 um2), 52.92% | unchanged | unchanged | unchanged |
