@@ -1,7 +1,8 @@
 // One entry of the active set. It holds a resident sender's state word and
 // works out its own grant size and next state every cycle, so the scheduler's
-// pick only selects. Its room is how far the credit edge may still move,
-// min(C + 4(L + 1), B + 64) - G, so a grant takes exactly its size off it. A
+// pick only selects. Its room is how far the credit edge may still move, the
+// least of 4(L + 1) - (G - C) and 64 - (G - B) with signed differences, so a
+// grant takes exactly its size off it. A
 // broadcast that matches the entry marks it, and in the next cycle the
 // scheduler works out the entry's new demand (request-to-send) or room (data,
 // allocation) from its registers.
@@ -27,7 +28,7 @@ module rce_active_entry
   input  logic        allocate_refresh,
   input  logic [10:0] new_sender,
   input  state_word_t new_word,
-  input  logic [7:0]  new_room,
+  input  logic [15:0] new_room,
 
   // Broadcast
   input  logic [10:0] compare_sender,
@@ -40,8 +41,8 @@ module rce_active_entry
   // Follow-up of the broadcast of the cycle before
   input  logic        followup_refresh,
   input  logic        followup_request,
-  input  logic [7:0]  refresh_room_held,
-  input  logic [7:0]  refresh_room_granted,
+  input  logic [15:0] refresh_room_held,
+  input  logic [15:0] refresh_room_granted,
   input  logic [11:0] request_demand_held,
   input  logic        request_owed_held,
   input  logic [11:0] request_demand_granted,
@@ -72,7 +73,7 @@ module rce_active_entry
   logic        idle_expired_q;
   logic        residency_expired_q;
   logic        touched_q;
-  logic [7:0]  room_q;
+  logic [15:0] room_q;
   logic [10:0] sender_q;
   logic [15:0] base_q;
   logic [15:0] consumed_q;
@@ -109,7 +110,7 @@ module rce_active_entry
   // 16, from compares side by side and one select
   assign demand_cap = (demand_q[11:4] != 8'd0) ? 5'd16 : demand_q[4:0];
   assign limit_cap = (limit_q[3:2] != 2'd0) ? 5'd16 : {limit_q[1:0] + 3'd1, 2'b00};
-  assign room_cap = (room_q[7:4] != 4'd0) ? 5'd16 : room_q[4:0];
+  assign room_cap = (room_q[15:4] != 12'd0) ? 5'd16 : room_q[4:0];
 
   always_comb begin
     if ((demand_cap <= quantum) && (demand_cap <= limit_cap) && (demand_cap <= room_cap)) begin
@@ -127,7 +128,7 @@ module rce_active_entry
   assign grant_credit = credit_q + {11'd0, size};
 
   // Eligibility from registered values only
-  assign eligible = valid_q & ~frozen_q & (((demand_q != 12'd0) & (room_q != 8'd0)) | owed_q);
+  assign eligible = valid_q & ~frozen_q & (((demand_q != 12'd0) & (room_q != 16'd0)) | owed_q);
 
   // Write-back requests
   assign retire = valid_q & ~frozen_q & (demand_q == 12'd0) & ~owed_q;
@@ -270,7 +271,7 @@ module rce_active_entry
       if (refresh_followup) begin
         room_q <= pick ? refresh_room_granted : refresh_room_held;
       end else if (pick) begin
-        room_q <= room_q - {3'd0, size};
+        room_q <= room_q - {11'd0, size};
       end
     end
   end

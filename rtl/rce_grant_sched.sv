@@ -75,32 +75,25 @@ module rce_grant_sched
     return value & ~(prefix << 1);
   endfunction
 
-  // Furthest credit edge of a state word: C + 4(L + 1) or B + 64, whichever
-  // comes first
-  function automatic logic [15:0] credit_bound(input logic [15:0] base,
-                                               input logic [15:0] consumed,
-                                               input logic [3:0]  limit);
-    logic [15:0]        limit_edge;
-    logic [15:0]        window_edge;
-    logic signed [15:0] between;
-    limit_edge = consumed + {9'd0, limit + 5'd1, 2'b00};
-    window_edge = base + 16'd64;
-    between = limit_edge - window_edge;
-    return (between < 16'sd0) ? limit_edge : window_edge;
-  endfunction
-
-  // Room from a credit edge to its bound, from 0 to 255
-  function automatic logic [7:0] credit_room(input logic [15:0] bound,
-                                             input logic [15:0] credit);
-    logic [15:0] room;
-    room = bound - credit;
-    if (room[15]) begin
-      return 8'd0;
-    end else if (room[14:8] != 7'd0) begin
-      return 8'd255;
-    end else begin
-      return room[7:0];
-    end
+  // Room of a state word, how far its credit edge may still move: the least of
+  // 4(L + 1) - (G - C) and 64 - (G - B), each difference signed, and 0 when
+  // both are negative. It reaches 32,768 + 64 records for an edge far behind
+  // B and C, so it is held in 16 bits with no cap.
+  function automatic logic [15:0] credit_room(input logic [15:0] base,
+                                              input logic [15:0] consumed,
+                                              input logic [3:0]  limit,
+                                              input logic [15:0] credit);
+    logic [15:0]        past_consumed;
+    logic [15:0]        past_base;
+    logic signed [16:0] limit_room;
+    logic signed [16:0] window_room;
+    logic signed [16:0] room;
+    past_consumed = credit - consumed;
+    past_base = credit - base;
+    limit_room = $signed({10'd0, limit + 5'd1, 2'b00}) - $signed({past_consumed[15], past_consumed});
+    window_room = 17'sd64 - $signed({past_base[15], past_base});
+    room = (limit_room < window_room) ? limit_room : window_room;
+    return room[16] ? 16'd0 : room[15:0];
   endfunction
 
   // Settings, registered for fan-out
@@ -197,9 +190,8 @@ module rce_grant_sched
   logic [15:0]             touched_credit;
   logic [11:0]             touched_demand;
   logic [4:0]              touched_size;
-  logic [15:0]             refresh_bound;
-  logic [7:0]              refresh_room_held;
-  logic [7:0]              refresh_room_granted;
+  logic [15:0]             refresh_room_held;
+  logic [15:0]             refresh_room_granted;
   logic [15:0]             request_gap;
   logic [15:0]             request_gap_granted;
   logic [14:0]             request_want;
@@ -241,9 +233,9 @@ module rce_grant_sched
   end
 
   // Room from the new edges, and the same after a grant in this cycle
-  assign refresh_bound = credit_bound(refresh_base_q, refresh_consumed_q, refresh_limit_q);
-  assign refresh_room_held = credit_room(refresh_bound, touched_credit);
-  assign refresh_room_granted = credit_room(refresh_bound, touched_credit + {11'd0, touched_size});
+  assign refresh_room_held = credit_room(refresh_base_q, refresh_consumed_q, refresh_limit_q, touched_credit);
+  assign refresh_room_granted = credit_room(refresh_base_q, refresh_consumed_q, refresh_limit_q,
+                                            touched_credit + {11'd0, touched_size});
 
   // Not picked: new demand max(D, want); nothing added owes a zero-size grant
   assign request_gap = request_edge_q - touched_credit;
@@ -294,7 +286,7 @@ module rce_grant_sched
   logic                    pending_set_valid;
   logic                    pending_write_valid;
   state_word_t             read_word_q;
-  logic [7:0]              admission_room;
+  logic [15:0]             admission_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,7 +296,7 @@ module rce_grant_sched
     end
   end
 
-  assign admission_room = credit_room(credit_bound(read_word_q.base, read_word_q.consumed, read_word_q.limit), read_word_q.credit);
+  assign admission_room = credit_room(read_word_q.base, read_word_q.consumed, read_word_q.limit, read_word_q.credit);
   assign first_free = first_one(~valid_vector);
   assign free_any = ~&valid_vector;
   assign admission_busy = (op_state_q != OP_IDLE) & ~op_write_q;
@@ -357,7 +349,7 @@ module rce_grant_sched
       .allocate_refresh       (~admitted),
       .new_sender             (allocate_sender),
       .new_word               (allocate_word),
-      .new_room               (admitted ? admission_room : 8'd0),
+      .new_room               (admitted ? admission_room : 16'd0),
       .compare_sender         (compare_sender),
       .bc_data                (bc_data),
       .bc_request             (bc_request),
