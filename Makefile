@@ -95,7 +95,7 @@ check-floorplan: $(FLOW_DIR)/detail_place/$(DESIGN).odb
 
 test-check-floorplan:
 	@mkdir -p $(FLOW_DIR)/tests
-	python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/$(DESIGN).def \
+	DIE_SIZE="237.33 160.38" python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/$(DESIGN).def \
 	  --floorplan tests/cases/floorplan_bad/floorplan.txt --chains tests/cases/floorplan_bad/chains.txt \
 	  > $(FLOW_DIR)/tests/floorplan_bad.txt; test $$? -eq 1 || { echo "the check passed a bad layout"; exit 1; }
 	@while read -r line; do grep -qxF "FAIL $$line" $(FLOW_DIR)/tests/floorplan_bad.txt \

@@ -151,9 +151,16 @@ def check_outline(check, layout, figures, settings):
     aspect = float(settings["CORE_ASPECT"])
     check.expect(width > height, f"die {width:.2f} x {height:.2f} um: the long side must run west to east")
     check.expect(abs(width / height - aspect) < 0.01 * aspect, f"die aspect {width / height:.3f}, not {aspect}")
-    start = figures["utilization_pct"][0]
-    target = float(settings["CORE_UTILIZATION"])
-    check.expect(abs(start - target) <= 0.5, f"starting utilization {start:.2f}%, not {target}%")
+    # A die frozen by an earlier release stands for the starting utilization,
+    # which then follows the netlist
+    if settings.get("DIE_SIZE"):
+        frozen_width, frozen_height = (float(value) for value in settings["DIE_SIZE"].split())
+        check.expect(abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+                     f"die {width:.3f} x {height:.3f} um, not the frozen {frozen_width:.3f} x {frozen_height:.3f}")
+    else:
+        start = figures["utilization_pct"][0]
+        target = float(settings["CORE_UTILIZATION"])
+        check.expect(abs(start - target) <= 0.5, f"starting utilization {start:.2f}%, not {target}%")
 
 
 def check_utilization(check, layout, figures, sizes, settings):
@@ -395,6 +402,7 @@ def main():
     if missing:
         sys.exit(f"settings missing from the environment: {' '.join(missing)}")
     settings = {n: os.environ[n] for n in names}
+    settings["DIE_SIZE"] = os.environ.get("DIE_SIZE", "")
     sizes = lef_sizes(settings["CELL_LEFS"].split() + settings["MACRO_LEFS"].split())
     layout = Layout(args.layout)
     figures = read_figures(args.floorplan)

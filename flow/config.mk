@@ -57,9 +57,7 @@ export FLOP_MASTER_REGEX = ^(DFF|SDF)
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 53
-ifneq ($(GRADE),)
 export DIE_SIZE = 237.33 158.22
-endif
 export PLACED_UTILIZATION_MAX = 70
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 2.16

@@ -35,7 +35,7 @@ set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 
-# A speed grade takes the released die, so that the chip takes it in the same place
+# Every database takes release 1.0's die, so that the chip takes it in the same place
 if {[info exists ::env(DIE_SIZE)]} {
     lassign $::env(DIE_SIZE) die_width die_height
     set core_width [expr {$die_width - 2 * $margin}]
