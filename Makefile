@@ -3,10 +3,14 @@
 include flow/config.mk
 include tools/tools.mk
 
-FLOW_DIR = build/flow$(if $(GRADE),_$(GRADE))
-ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-endif
+# VARIANT=hold builds the grade with the grant hold from a patched copy of
+# the RTL (flow/hold.mk)
+VARIANT =
+FLOW_DIR = build/flow$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+HOLD_SRC = build/grant_hold
+HOLD_RTL := $(addprefix $(HOLD_SRC)/,$(DESIGN_RTL))
+RTL_FILES := $(if $(filter hold,$(VARIANT)),$(HOLD_RTL),$(DESIGN_RTL))
 FLOW_SDC = $(FUNC_SDC)
 SYNTH_DIR = $(FLOW_DIR)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -140,10 +144,10 @@ ci:
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-ci-function-grant-hold: me1-source kit-files
-	signoff run signoff/$(DESIGN)_900_me1.toml --only lock,design,bench --out build/ci/function_grant_hold
+ci-function-grant-hold: hold-source kit-files
+	signoff run signoff/$(DESIGN)_900_hold.toml --only lock,design,bench --out build/ci/function_grant_hold
 ci-gates: check-gate-clocks
-ci-self-test: test-check-floorplan test-kit-update test-own-checks test-release-match
+ci-self-test: test-check-floorplan test-kit-update test-own-checks
 
 include flow/backend.mk
 include checks/checks.mk
@@ -152,7 +156,7 @@ include flow/views.mk
 include flow/kit_update.mk
 include flow/eco.mk
 include flow/grade.mk
-include flow/me1.mk
+include flow/hold.mk
 
 # The README's pictures (committed, made here): the floorplan from the final
 # DEF, and the routed layout from the GDS
@@ -161,112 +165,76 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 	python3 flow/image_routed.py --gds $(FLOW_DIR)/final/$(DESIGN).gds --out doc/layout_routed$(if $(GRADE),_$(GRADE)).png --width 600
 
 # The whole sign-off from a clean checkout: release 1.0's database and its
-# kit-update ECO, the 900 MHz grade as released at 1.1, and the grade with the
-# grant hold made in its metal layers, each with its views. Once the kit
-# update's files are made, each database goes its own way: it is built (the
-# release family's two one after the other, beside the grade family's two),
-# compared with the record of its last passing release run
-# (runs/release_inputs) and, where any sign-off input differs, signed off at
-# once with --release and the own checks on its netlist. A database that
-# matches is not signed off again. A sign-off thus starts as soon as its own
-# database exists rather than after the last build, and at most
-# SIGNOFF_AT_ONCE run at a time, each in a slot of its own (flock), since two
-# whole runs are what the memory is known to hold. Each logs to
-# build/signoff_PART.log and build/release_PART.log has the part's times.
-# SIGNOFF_ALWAYS names parts signed off whatever their records say; make
-# signoff-all names all four.
+# kit-update ECO, the 900 MHz grade and the grade with the grant hold, each
+# with its views. Once the kit update's files are made, each database goes its
+# own way: it is built (the release family's two one after the other, beside
+# the grade family's two) and signed off with --release and the own checks on
+# its netlist as soon as its lane is free. Two whole runs are what the memory
+# is known to hold, so there are two lanes (flock), and each takes one grade
+# database, whose constraint audits make its sign-off the longest, and one of
+# the release family. Each part logs to build/signoff_PART.log, and
+# build/release_PART.log has its times.
 SIGNOFF_JOBS = 7
-SIGNOFF_AT_ONCE = 2
-SIGNOFF_PARTS = grade_900_me1 grade_900 release_1.0_eco release_1.0
-SIGNOFF_ALWAYS =
-RELEASE_RUN = unnamed
-RELEASE_RECORDS = runs/release_inputs
-GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
-  ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
-ME1_CHECKS = CHECK_NETLIST=build/flow_900/me1/final/$(DESIGN).v XPROP_NETLIST=build/flow_900/me1/synth/$(DESIGN).v \
-  XPROP_RTL="$(ME1_RTL)" ECO_DEF=build/flow_900/me1/final/$(DESIGN).def ECO_NETLIST=build/flow_900/me1/final/$(DESIGN).v \
-  ECO_RELEASE_DEF=build/flow_900/final/$(DESIGN).def ECO_NAME=grade_me1
-
-# Each part's configuration, and the files that its own checks read
+SIGNOFF_PARTS = grade_900_hold grade_900 release_1.0_eco release_1.0
+signoff_lane_grade_900 = 1
+signoff_lane_release_1.0 = 1
+signoff_lane_grade_900_hold = 2
+signoff_lane_release_1.0_eco = 2
 part_config_release_1.0 = rce
 part_config_release_1.0_eco = rce_eco
 part_config_grade_900 = rce_900
-part_config_grade_900_me1 = rce_900_me1
-OWN_CHECK_FILES = flow/config.mk tools/tools.mk checks/checks.mk checks/cell_models.py checks/netlist.py \
-  checks/scan_flush.py checks/full_scan.py checks/vt_share.py checks/eco_targets.py checks/eco_def.py \
-  checks/fakeram_256x64.v $(XPROP_BENCH)
-part_own_release_1.0 = $(OWN_CHECK_FILES) build/flow/final/$(DESIGN).v build/flow/synth/$(DESIGN).v \
-  build/flow/scan_stitch/chains.txt
-part_own_release_1.0_eco = $(OWN_CHECK_FILES) build/flow/eco/final/$(DESIGN).v build/flow/synth/$(DESIGN).v \
-  build/flow/scan_stitch/chains.txt build/flow/final/$(DESIGN).def build/flow/eco/final/$(DESIGN).def $(KIT_BANNED)
-part_own_grade_900 = $(OWN_CHECK_FILES) build/flow_900/final/$(DESIGN).v build/flow_900/synth/$(DESIGN).v \
-  build/flow_900/scan_stitch/chains.txt build/flow/final/$(DESIGN).def build/flow_900/final/$(DESIGN).def $(KIT_BANNED)
-part_own_grade_900_me1 = $(OWN_CHECK_FILES) build/flow_900/me1/final/$(DESIGN).v build/flow_900/me1/synth/$(DESIGN).v \
-  build/flow_900/scan_stitch/chains.txt build/flow_900/final/$(DESIGN).def build/flow_900/me1/final/$(DESIGN).def \
-  $(KIT_BANNED) $(ME1_RTL) $(HOLD_BENCH) flow/me1.mk
+part_config_grade_900_hold = rce_900_hold
+GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
+  ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
+HOLD_CHECKS = ECO_DEF=build/flow_900_hold/final/$(DESIGN).def ECO_NETLIST=build/flow_900_hold/final/$(DESIGN).v \
+  ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade_hold
 
-.PHONY: signoff-all signoff-builds signoff-summary $(addprefix signoff-,$(SIGNOFF_PARTS)) \
-  $(addprefix build-part-,$(SIGNOFF_PARTS)) $(addprefix release-part-,$(SIGNOFF_PARTS)) \
-  $(addprefix release-match-,$(SIGNOFF_PARTS)) $(addprefix release-record-,$(SIGNOFF_PARTS)) test-release-match
+.PHONY: signoff-builds signoff-summary $(addprefix signoff-,$(SIGNOFF_PARTS)) \
+  $(addprefix build-part-,$(SIGNOFF_PARTS)) $(addprefix release-part-,$(SIGNOFF_PARTS))
 signoff:
 	$(MAKE) --no-print-directory kit-files
-	@rm -f build/signoff_slot_*
+	@rm -f build/signoff_lane_*
 	@status=0; $(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) -k $(addprefix release-part-,$(SIGNOFF_PARTS)) \
 	  || status=1; $(MAKE) --no-print-directory signoff-summary; exit $$status
-signoff-all:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ALWAYS="$(SIGNOFF_PARTS)"
 signoff-summary:
 	@for part in $(SIGNOFF_PARTS); do echo "== $$part"; cat build/release_$$part.log; \
-	  if ! grep -q '^matched' build/release_$$part.log; then \
-	    grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed|recorded)' build/signoff_$$part.log; fi; done
+	  grep -E '^(SIGNOFF|RESULT|FAIL|[0-9]+ passed|the .* check failed)' build/signoff_$$part.log; done
 
 # Builds of each part, the stages of each one at a time. A part's builds wait
-# for those of the part that it starts from.
+# for those of the part that runs beside it in its family.
 build_part_release_1.0 = final views
 build_part_release_1.0_eco = eco eco-views
 build_part_grade_900 = GRADE=900 final views design
-build_part_grade_900_me1 = GRADE=900 me1 me1-views
+build_part_grade_900_hold = GRADE=900 VARIANT=hold final views hold-source
 build-part-release_1.0_eco: build-part-release_1.0
-build-part-grade_900_me1: build-part-grade_900
+build-part-grade_900_hold: build-part-grade_900
 signoff-builds: $(addprefix build-part-,$(SIGNOFF_PARTS))
 $(foreach part,$(SIGNOFF_PARTS),$(eval build-part-$(part): ; $$(MAKE) --no-print-directory -j1 $$(build_part_$(part))))
 
-# A part's own checks read release 1.0's database too where they count what
-# changed from it
+# The grades' own checks read release 1.0's database, which their pins and
+# outline are held to
 release-part-grade_900: build-part-release_1.0
+release-part-grade_900_hold: build-part-release_1.0
 
-# $(call in_slot,COMMAND): COMMAND once one of the SIGNOFF_AT_ONCE slots is
-# free, with its exit status. flock gives 75 for a slot that is taken.
-in_slot = status=75; while [ $$status -eq 75 ]; do \
-  for slot in $$(seq 1 $(SIGNOFF_AT_ONCE)); do \
-    flock -n -E 75 build/signoff_slot_$$slot $(1); status=$$?; test $$status -eq 75 || break; \
-  done; test $$status -ne 75 || sleep 20; done; test $$status -eq 0
-
-# $(call release_part,PART): the part once built, matched or signed off
+# $(call release_part,PART): the part once built, signed off in its lane
 clock_now = date -u +%H:%M:%S
 define release_part
 release-part-$(1): build-part-$(1)
 	@log=build/release_$(1).log; echo "built $$$$($$(clock_now))" > $$$$log; \
-	if echo " $$(SIGNOFF_ALWAYS) " | grep -q " $(1) "; then \
-	  echo "sign-off asked for, records not compared" >> $$$$log; \
-	elif $$(MAKE) --no-print-directory release-match-$(1) > build/release_match_$(1).log 2>&1; then \
-	  echo "matched $$$$($$(clock_now)): $$$$(grep '^RESULT' build/release_match_$(1).log)" >> $$$$log; \
-	  echo "$(1): $$$$(grep '^RESULT' build/release_match_$(1).log)"; exit 0; \
-	else echo "sign-off inputs differ $$$$($$(clock_now))" >> $$$$log; grep '^FAIL' build/release_match_$(1).log | head -20 >> $$$$log; fi; \
-	echo "$(1): signed off, log in build/signoff_$(1).log"; \
-	$$(call in_slot,sh -c 'echo "sign-off started $$$$($$(clock_now))" >> $$$$0; $$(MAKE) --no-print-directory -j1 signoff-$(1)' $$$$log); \
+	echo "$(1): signed off in lane $$(signoff_lane_$(1)), log in build/signoff_$(1).log"; \
+	flock build/signoff_lane_$$(signoff_lane_$(1)) sh -c 'echo "sign-off started $$$$($$(clock_now))" >> $$$$0; \
+	  $$(MAKE) --no-print-directory -j1 signoff-$(1)' $$$$log; status=$$$$?; \
 	echo "sign-off ended $$$$($$(clock_now)), status $$$$status" >> $$$$log; exit $$$$status
 endef
 $(foreach part,$(SIGNOFF_PARTS),$(eval $(call release_part,$(part))))
 
-# $(call signoff_part,PART,OWN CHECKS): the part's run with --release, its own
-# checks, and, when both pass, the record of its inputs in build/release_inputs
+# $(call signoff_part,PART,OWN CHECKS): the part's run with --release and its
+# own checks
 define signoff_part
 signoff-$(1):
-	@mkdir -p build/release_inputs; status=0; { \
+	@status=0; { \
 	signoff run signoff/$$(part_config_$(1)).toml --release -j $$(SIGNOFF_JOBS) || status=1; \
 	$(2) \
-	test $$$$status -ne 0 || $$(MAKE) --no-print-directory release-record-$(1) || status=1; \
 	} > build/signoff_$(1).log 2>&1; exit $$$$status
 endef
 $(eval $(call signoff_part,release_1.0,$$(MAKE) --no-print-directory own-checks || status=1;))
@@ -274,27 +242,6 @@ $(eval $(call signoff_part,release_1.0_eco,$$(MAKE) --no-print-directory own-che
   CHECK_DIR=build/checks/eco OWN_CHECKS="$$(OWN_CHECKS) $$(ECO_CHECKS)" || status=1;))
 $(eval $(call signoff_part,grade_900,$$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 \
   $$(GRADE_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned" || status=1;))
-$(eval $(call signoff_part,grade_900_me1,$$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900_me1 \
-  $$(ME1_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned grant-hold" || status=1; \
-  $$(MAKE) --no-print-directory GRADE=900 CHECK_DIR=build/checks/900_me1 test-check-grant-hold || status=1;))
-
-# A part's inputs against its record, and the record of a passing run
-define release_inputs
-release-match-$(1):
-	python3 checks/release_inputs.py compare --config signoff/$$(part_config_$(1)).toml \
-	  --record $$(RELEASE_RECORDS)/$$(part_config_$(1)).json --own $$(part_own_$(1))
-release-record-$(1):
-	python3 checks/release_inputs.py record --config signoff/$$(part_config_$(1)).toml \
-	  --report build/signoff/$$(part_config_$(1))/report.json --run $$(RELEASE_RUN) \
-	  --commit $$$$(git rev-parse --short=7 HEAD) --own $$(part_own_$(1)) --out build/release_inputs/$$(part_config_$(1)).json
-endef
-$(foreach part,$(SIGNOFF_PARTS),$(eval $(call release_inputs,$(part))))
-
-# The comparison on a copy of the project with one constraint changed, one
-# RTL file added to the design description and another version recorded
-test-release-match:
-	@rm -rf $(TEST_DIR)/release_match_bad && mkdir -p $(TEST_DIR)/release_match_bad
-	@python3 tests/cases/release_match_bad/case.py --record $(RELEASE_RECORDS)/rce.json --out $(TEST_DIR)/release_match_bad/project
-	@cd $(TEST_DIR)/release_match_bad/project && python3 $(CURDIR)/checks/release_inputs.py compare --config signoff/rce.toml \
-	  --record record.json > ../compare.log 2>&1; status=$$?; \
-	  $(call expect_failure,release match,../compare.log,$(CURDIR)/tests/cases/release_match_bad/expected.txt)
+$(eval $(call signoff_part,grade_900_hold,$$(MAKE) --no-print-directory own-checks GRADE=900 VARIANT=hold CHECK_DIR=build/checks/900_hold \
+  $$(HOLD_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned grant-hold" || status=1; \
+  $$(MAKE) --no-print-directory GRADE=900 CHECK_DIR=build/checks/900_hold test-check-grant-hold || status=1;))

@@ -123,7 +123,7 @@ test-check-xprop: $(CELL_MODELS)
 	@cp -r rtl $(TEST_DIR)/xprop_bad/rtl
 	@cd $(TEST_DIR)/xprop_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/xprop_bad/ack_reset.patch
 	@$(MAKE) --no-print-directory check-xprop XPROP_RUNS=rtl XPROP_DIR=$(TEST_DIR)/xprop_bad/run \
-	  XPROP_RTL="$(addprefix $(TEST_DIR)/xprop_bad/,$(RTL_FILES))" > $(TEST_DIR)/xprop_bad.log 2>&1; status=$$?; \
+	  XPROP_RTL="$(addprefix $(TEST_DIR)/xprop_bad/,$(DESIGN_RTL))" > $(TEST_DIR)/xprop_bad.log 2>&1; status=$$?; \
 	  $(call expect_failure,four-state,$(TEST_DIR)/xprop_bad.log,tests/cases/xprop_bad/expected.txt)
 
 # Each bad netlist on its own, in one log
@@ -231,7 +231,7 @@ test-check-gate-clocks: $(CELL_MODELS)
 	@cp -r rtl $(TEST_DIR)/gate_clock_bad/rtl
 	@cd $(TEST_DIR)/gate_clock_bad && for patch in $(CURDIR)/tests/cases/gate_clock_bad/*.patch; do patch -p1 --quiet < $$patch; done
 	@$(MAKE) --no-print-directory check-gate-clocks GATE_RUNS=+test=window GATE_DIR=$(TEST_DIR)/gate_clock_bad/run \
-	  GATE_RTL="$(addprefix $(TEST_DIR)/gate_clock_bad/,$(RTL_FILES))" > $(TEST_DIR)/gate_clock_bad.log 2>&1; status=$$?; \
+	  GATE_RTL="$(addprefix $(TEST_DIR)/gate_clock_bad/,$(DESIGN_RTL))" > $(TEST_DIR)/gate_clock_bad.log 2>&1; status=$$?; \
 	  $(call expect_failure,clock-gate,$(TEST_DIR)/gate_clock_bad.log,tests/cases/gate_clock_bad/expected.txt)
 
 # The bench's closing check of every sender's credit edge, on a copy of the
@@ -240,7 +240,7 @@ test-bench-grant-drop: $(CELL_MODELS)
 	@rm -rf $(TEST_DIR)/grant_drop_bad && mkdir -p $(TEST_DIR)/grant_drop_bad
 	@cp -r rtl $(TEST_DIR)/grant_drop_bad/rtl
 	@cd $(TEST_DIR)/grant_drop_bad && patch -p1 --quiet < $(CURDIR)/tests/cases/grant_drop_bad/last_grant_dropped.patch
-	@printf '%s\n' $(SIM_MODELS) $(addprefix $(TEST_DIR)/grant_drop_bad/,$(RTL_FILES)) $(BENCH_FILES) \
+	@printf '%s\n' $(SIM_MODELS) $(addprefix $(TEST_DIR)/grant_drop_bad/,$(DESIGN_RTL)) $(BENCH_FILES) \
 	  > $(TEST_DIR)/grant_drop_bad/files.f
 	@$(call simulate,$(TEST_DIR)/grant_drop_bad/files.f,rce_tb,$(TEST_DIR)/grant_drop_bad.log,$(GATE_SECONDS),$(CHECK_THREADS),+test=window +period_ns=1.25); \
 	  status=0; grep -qx 'BENCH FAIL' $(TEST_DIR)/grant_drop_bad.log && status=1; \
@@ -250,19 +250,19 @@ test-own-checks: test-check-gate-clocks test-bench-grant-drop
 
 # The grant hold's bench runs on a routed netlist, with the patched bench and
 # model. They pass on the database that has the hold, and test-check-grant-hold
-# sees them fail on the grade's netlist as released at 1.1, which lacks it.
-HOLD_DIR = $(CHECK_DIR)/grant_hold
+# sees them fail on the grade's netlist, which lacks it.
+HOLD_CHECK_DIR = $(CHECK_DIR)/grant_hold
 HOLD_NETLIST = $(CHECK_NETLIST)
-HOLD_BENCH = $(addprefix $(ME1_SRC)/,$(BENCH_FILES))
+HOLD_BENCH = $(addprefix $(HOLD_SRC)/,$(BENCH_FILES))
 HOLD_SECONDS = 900
 .PHONY: check-grant-hold test-check-grant-hold
-check-grant-hold: $(CELL_MODELS) me1-source
-	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+check-grant-hold: $(CELL_MODELS) hold-source
+	@rm -rf $(HOLD_CHECK_DIR) && mkdir -p $(HOLD_CHECK_DIR)
 	@$(call check_inputs,grant_hold,$(HOLD_NETLIST) $(HOLD_BENCH))
-	@printf '%s\n' $(SIM_MODELS) $(HOLD_NETLIST) $(HOLD_BENCH) > $(HOLD_DIR)/files.f
-	@failed=0; runs=0; for run in $(subst $(comma), ,$(subst $(space),@,$(ME1_TESTS))); do \
-	  run=$$(echo $$run | tr '@' ' '); runs=$$((runs + 1)); log=$(HOLD_DIR)/run_$$runs.log; \
-	  if $(call simulate,$(HOLD_DIR)/files.f,rce_tb,$$log,$(HOLD_SECONDS),$(CHECK_THREADS),$$run +period_ns=$(ME1_PERIOD_NS)) \
+	@printf '%s\n' $(SIM_MODELS) $(HOLD_NETLIST) $(HOLD_BENCH) > $(HOLD_CHECK_DIR)/files.f
+	@failed=0; runs=0; for run in $(subst $(comma), ,$(subst $(space),@,$(HOLD_TESTS))); do \
+	  run=$$(echo $$run | tr '@' ' '); runs=$$((runs + 1)); log=$(HOLD_CHECK_DIR)/run_$$runs.log; \
+	  if $(call simulate,$(HOLD_CHECK_DIR)/files.f,rce_tb,$$log,$(HOLD_SECONDS),$(CHECK_THREADS),$$run +period_ns=$(HOLD_PERIOD_NS)) \
 	    && grep -qx 'BENCH PASS' $$log; then echo "$$run: BENCH PASS"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m3 -i 'error' $$log | tr '\n' ' ')"; fi; \
 	done; \
@@ -272,5 +272,5 @@ check-grant-hold: $(CELL_MODELS) me1-source
 test-check-grant-hold: $(CELL_MODELS)
 	@mkdir -p $(TEST_DIR)
 	@$(MAKE) --no-print-directory check-grant-hold HOLD_NETLIST=build/flow_900/final/$(DESIGN).v \
-	  HOLD_DIR=$(TEST_DIR)/grant_hold_released > $(TEST_DIR)/grant_hold_released.log 2>&1; status=$$?; \
+	  HOLD_CHECK_DIR=$(TEST_DIR)/grant_hold_released > $(TEST_DIR)/grant_hold_released.log 2>&1; status=$$?; \
 	  $(call expect_failure,grant-hold,$(TEST_DIR)/grant_hold_released.log,tests/cases/grant_hold_released/expected.txt)

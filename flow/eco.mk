@@ -17,8 +17,7 @@ export ECO_CHANGE_MAX_PCT = 15
 
 # $(call eco_final,DIR,ENV,INPUTS): the final stage on an ECO's routed
 # database in DIR/route, with its GDS and cell mix. ENV is set for the router,
-# and INPUTS are stamped along with the common inputs. flow/me1.mk calls it
-# for the grant hold.
+# and INPUTS are stamped along with the common inputs.
 define eco_final
 $(1)/final/$(DESIGN).odb: $(call stamps,flow/final.tcl $(1)/route/$(DESIGN).odb $(3) $(FLOW_COMMON) $(BACKEND_COMMON) flow/eco.mk)
 	@mkdir -p $(1)/final
