@@ -562,3 +562,36 @@ A reading of release 1.2 at 1bbaa20 found the faults below.
        have taken about 206.
      - CI of d8bad51 and d33476c run again (runs/signoff_times.rst, section
        Cause); run ``release_5`` (runs/release_5.rst)
+   * - A state word with G 28,928 ahead of C was granted 100 records past
+       C + 64, one with G 63 ahead of B and 32,705 behind C got no grant,
+       and an entry whose room lay above 255 kept the excess for none of
+       its residency, ineligible with demand left. The room's bound was
+       chosen by the sign of a difference that wraps, and the room was
+       capped at 255 in 8 bits.
+     - high
+     - The room is the least of 4(L + 1) - (G - C) and 64 - (G - B), each
+       difference signed, in 16 bits with no cap, at admission and at each
+       data refresh. Every database is laid out again.
+     - bench run ``window``, step "credit edges far from base and
+       consumed" (runs/grant_room.rst)
+   * - ``make signoff`` declared a database signed off when its inputs
+       matched the record of its last passing run, but the records held no
+       file of the kit and no version of the synthesis, layout, simulation
+       or equivalence tools, so a kit or tool update would have passed
+       with no check run.
+     - high
+     - ``make signoff`` signs off every database it builds, and the records
+       and their comparison are gone. The rows above that rest on the
+       records describe the project before this change.
+     - run ``release_6``
+   * - Eight statements of the plan and the interface page were false of
+       the design or left a reader unable to settle a case: the single
+       sender's loop, the latency bound behind a full write buffer,
+       responses behind held size-0 grants, shared size-0 grants, response
+       bits 114:112, a short pass-through reset, when a quantum or limit
+       change acts, and the clocks' relation.
+     - low
+     - Each sentence or table corrected where a reader looks for it. The
+       design did not change.
+     - no new test; the bench's ``single`` run measures the loop (440
+       headers per 1,000 cycles)

@@ -17,7 +17,8 @@ is the release database after the late kit update, closed by ECO (``make
 eco``) and signed off again at the raised wire capacitance. The 900 MHz grade
 is a new database of the same RTL with ``core_clk`` at 1.111 ns, built on the
 updated kit (see The 900 MHz grade). The grade with the grant hold is the
-grade changed in its metal layers alone for release 1.2 (see Release 1.2).
+grade's flow run on the RTL with ``CTRL.GRANT_HOLD`` added (see The grant
+hold).
 A chip at 800 MHz takes the ECO database, and one at 900 MHz the grade with
 the grant hold, in the same place. The README names
 the run and commit behind each figure, and runs/ holds the records.
@@ -28,8 +29,9 @@ Views
 ``make views`` collects the hand-off views of the release database in
 ``build/flow/views/``, ``make eco-views`` those of the ECO database in
 ``build/flow/eco/views/``, ``make views GRADE=900`` those of the grade in
-``build/flow_900/views/``, and ``make me1-views GRADE=900`` those of the grade
-with the grant hold in ``build/flow_900/me1/views/``. Each writes the abstract, the parasitics and the
+``build/flow_900/views/``, and ``make views GRADE=900 VARIANT=hold`` those of
+the grade with the grant hold in ``build/flow_900_hold/views/``. Each writes
+the abstract, the parasitics and the
 timing models from the final database, and copy the netlist, the GDS, the
 constraints and the pass-through pin order beside them. Each fails when a
 file is missing or empty, or when a fresh OpenROAD session cannot read the
@@ -600,25 +602,20 @@ The centres are where the placement stage put each group
 (``build/flow_900/place/spares.txt``), before legalizing moved each cell to
 the nearest free site.
 
-Release 1.2: the grant hold
----------------------------
+The grant hold
+--------------
 
-Release 1.2 adds a fourth database, the grade with ``CTRL.GRANT_HOLD``, made
-in the metal layers of the grade as released at 1.1 (``make me1 GRADE=900``,
-in ``build/flow_900/me1/``) and signed off by signoff/rce_900_me1.toml. A
-chip that took the grade at 1.1 takes it with no change to its base layers,
-its place, its pins or its supply: sign-off's frozen check holds ports, pin
-shapes, pin order, outline, clock tree, every cell in its place and the
-supply layers M8, M9, V7 and V8 to the grade's final DEF at 1.1. Its views
-come from ``make me1-views GRADE=900`` in ``build/flow_900/me1/views/``, the
-same set as the grade's. The abstract, the pass-through pin order and both
-SDCs are the grade's, file for file, but the timing models are not: table
-values moved by up to +0.94 ps (``hdr_ready`` clock to output at SS) and hold
-requirements at the header inputs by up to +0.11 ps, because the patch hangs
-a gate on the reset synchronizer's buffered output and its new wires couple
-into nearby nets (``make me1-views-diff GRADE=900``, runs/views_me1.rst). A
-chip therefore reads the six new Liberty files, under the same names, and
-times again. The port budgets of Clocks and port budgets still hold.
+The fourth database is the grade with ``CTRL.GRANT_HOLD``, laid out from the
+RTL with the hold added by the grade's flow and settings (``make final
+GRADE=900 VARIANT=hold``, in ``build/flow_900_hold/``) and signed off by
+signoff/rce_900_hold.toml. It takes release 1.0's place in the chip as the
+grade does: sign-off's frozen check holds its ports, pin shapes, pin order and
+outline to release 1.0's final DEF, and its bump plan is the same. Its views
+come from ``make views GRADE=900 VARIANT=hold`` in
+``build/flow_900_hold/views/``, the same set as the grade's. Its cells,
+wires and clock tree are its own, so a chip that took the grade reads this
+database's LEF, Liberty and SPEF and times again. The port budgets of Clocks
+and port budgets still hold.
 
 ``CTRL`` bit 1, ``GRANT_HOLD``, stops every grant of nonzero size while it is
 1, and grants resume from the credit edges as they stand when it is cleared
@@ -641,29 +638,15 @@ section Admission and residency).
 
    * - Database
      - ``CTRL`` bit 1
-   * - Release 1.0, its kit-update ECO, the grade as released at 1.1
+   * - Release 1.0, its kit-update ECO, the 900 MHz grade
      - unused: a write does nothing and it reads 0
-   * - The grade from release 1.2 on
+   * - The grade with the grant hold
      - ``GRANT_HOLD``
 
-What differs from the grade at 1.1:
-
-- Nine spare cells have functions: group 8 (intake) holds the bit in its
-  first scan flop with an OAI22, a NAND2, a NOR2 and two inverters, and group
-  1 (grant scheduler) its copy at the scheduler in its first scan flop with a
-  NOR2 and a NAND2. 159 spare cells are left, every cell of groups 0, 2 to 7
-  and 9 to 11 among them (runs/grant_hold_me1.rst).
-- 22 nets are new or rerouted, with 579 um of wire where they had 357; no
-  other net moved.
-- Both flops keep their place in their scan chains, so the chains and their
-  order are the grade's.
-- The netlist differs from the grade's only in those connections; every cell
-  name is the grade's, and the two new registers are the spare flops
-  ``spare_8_11`` and ``spare_1_11``.
-- Its sign-off at the grade's limits (run release_3): setup +60.8 ps at SS
-  (+60.1 in the grade, the same path), hold +15.3 ps at FF, power 62.3 mW,
-  drop 0.988 % on VDD and 1.872 % on VSS; the clock tree is the grade's, so
-  the clock table of The 900 MHz grade holds for it.
+What differs from the grade: the two registers of the hold,
+``u_intake.grant_hold`` and ``u_grant_sched.grant_hold_q``, each a scan flop
+in the chains, and the logic around the pick enable and the read of ``CTRL``
+(the plan's section The grant hold). Its figures are in the README, by run.
 
 Timing views and corners
 ------------------------
@@ -710,7 +693,7 @@ Known limits
   not checked by it.
 - The drop assumes the bump plan above and ideal supplies at the feed points.
 - Release 1.0's database and its ECO have no spare cells, so a logic fix after
-  tape-out needs every layer. The 900 MHz grade has spare cells (see The
-  900 MHz grade), of which release 1.2 uses nine.
+  tape-out needs every layer. The 900 MHz grade and the grade with the grant
+  hold have spare cells (see The 900 MHz grade), all unused.
 - No ATPG and no at-speed test have been run; the scan chains are checked by a
   flush simulation only.

@@ -672,7 +672,7 @@ Path                                 Budget ps Estimate ps  Made of
 header inputs to first register      581       about 250    1,111 - 500 - 30
 ``hdr_ready`` to its pin             581       about 300    clock latency, clock to output, pin driver
 grant and response links             431       about 300    1,111 - 650 - 30
-pass-through, both ends and between  as released            ``dp_clk`` is unchanged
+pass-through, both ends and between  -         -            as released, since ``dp_clk`` is unchanged
 SRAM read into C2                    1,081     about 710    as in Timing budgets
 distance-two forward                 1,081     about 810    as in Timing budgets
 address fan-out to farthest macro    1,081     about 690    as in Timing budgets
@@ -743,11 +743,12 @@ so they shift and are tested like every other flop. The 168 cells cost about
 The grant hold
 --------------
 
-``CTRL.GRANT_HOLD`` (Interface, Grant hold) comes after release 1.1 as a change
-in the metal layers of the grade's database, made with its spare cells. The
-released RTL stays as it is, and the change is a patch in eco/ that make
-applies to a copy of the RTL, the reference model and the testbench. Release
-1.0's two databases and the grade at 1.1 are built from the unpatched copy.
+``CTRL.GRANT_HOLD`` (Interface, Grant hold) comes after release 1.1 and is
+delivered in a database of its own, the grade built from the changed RTL. The
+RTL of the other databases stays as it is, and the change is a patch in eco/
+that make applies to a copy of the RTL, the reference model and the
+testbench. Release 1.0's two databases and the grade are built from the
+unpatched files.
 
 The hold acts on the pick and nowhere else. The output stage already lowers
 ``pick_enable`` when its skid buffer is full or a size-0 grant is queued, and
@@ -761,12 +762,12 @@ Exactly two registers lie on the hold's path, and the equivalence check at
 sign-off compares them register for register, so they are fixed here, ahead of
 the RTL and the layout:
 
-============================== ========================= ===========================================
-Register                       Loads                     Placed near
-============================== ========================= ===========================================
-``u_intake.grant_hold``        the write of CTRL bit 1   the configuration decode at C1
+============================== ========================== ===========================================
+Register                       Loads                      Placed near
+============================== ========================== ===========================================
+``u_intake.grant_hold``        the write of CTRL bit 1    the configuration decode at C1
 ``u_grant_sched.grant_hold_q`` ``grant_hold``, each cycle the grant output stage and its pick enable
-============================== ========================= ===========================================
+============================== ========================== ===========================================
 
 Both reset to 0 with the core reset. The second register takes the wire
 between the intake and the scheduler off the pick, which lies on the grade's
@@ -779,91 +780,37 @@ output buffer holds two grants, which gives the bounds in the interface.
 A read of ``CTRL`` returns the intake's register, so it shows a write from
 the next descriptor on, one cycle before the pick sees it.
 
-The change in the metal layers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-The patch (eco/grant_hold_me1.txt) gives nine spare cells of two groups their
-functions by new connections, and ``make me1 GRADE=900`` applies it to the
-grade's routed database as released at 1.1 and routes only the nets whose
-pins changed. No cell is added, removed, moved or resized, so the base layers
-stay as they are, and the router's top signal layer is M7, below the supply
-layers.
-
-The intake's register is the scan flop of group 8, about 18 um from the CTRL
-decode. Its QN holds the inverse of the bit, so the next state is built in
-three gates from the decode's existing write-enable pair, the write data's QN
-and a nearby copy of the synchronized reset: an OAI22 selects the data or the
-held value, a NAND2 with ``rst_n`` clears it, and an inverter drives D. A NOR2
-and an inverter of the same group give the read path ``~(select[0] & hold)``,
-which replaces the second, duplicate copy of a product term on the read
-multiplexer's AO32, so the existing gate takes the new bit with no change of
-cell.
-
-The scheduler's register is the scan flop of group 1, 16 um from the grant
-output stage. A NOR2 with the active-high reset net beside it forms its next
-state. Synthesis built ``~pick_enable`` as an OR2 of ``~skid_room`` and an
-inverted ``count == 0``. A spare NAND2 of ``count == 0`` and the register's QN
-takes the place of that inverter, so the OR2 gives ``~pick_allowed``. The
-skid buffer's push term is the one place where synthesis drew on
-``skid_room`` directly, because with the released RTL a pick implies room. It
-now reads ``~pick_allowed`` instead, with no new cell.
-
-Every spare flop keeps its clock, scan enable and place in its chain, since
-only D changes and QN gains functional loads. The spare gates used stay
-dont-touch. Groups 0, 2 to 7 and 9 to 11 are untouched.
+Release 1.2 made the hold in the metal layers of the grade's routed database,
+with nine of its spare cells (runs/grant_hold_me1.rst). The wider room of the
+grant scheduler's entries changes the cells of every database, so the grade is
+laid out again, and a metal-only change would have to be worked out anew on
+its netlist. The grade with the hold is therefore laid out from its own RTL
+by the grade's flow and settings (``make final GRADE=900 VARIANT=hold``, in
+build/flow_900_hold/). It takes release 1.0's die, pins and pin order, as the
+grade does, and it has the grade's twelve groups of spare cells, all unused.
+The metal-layer patch and its scripts (eco/grant_hold_me1.txt, flow/me1.tcl,
+flow/me1.mk) stay in the tree for that release and run at commit 2354dde.
 
 Release runs
 ------------
 
 A release run rebuilds every database from an empty build folder, so that
-each checksum can be held to the last release's, and then signs off. The
-sign-off of one database cannot end before its constraint audits, two
-single-threaded sessions that start only when its timing sessions end. They
-took about 160 minutes for the grant hold's database in run release_4, with
-nothing else on the machine, about as long as beside another run in
-release_3, so running databases side by side costs no time but does not save
-any either, and two whole runs at a time are what the 47 GB are known to
-hold. The audits took half as long on the machine instance that ran the
-release runs of 23 December: the same commits' CI ran 1.7 to 2.4 times as
-long on the instance started on 24 December, whose own speed varies by a
-third from hour to hour (runs/signoff_times.rst, section Cause), so a
-release run's length is set by the speed of the machine's cores for
-single-threaded work. Four databases in two lanes need two grade runs
-end to end, over five hours in release_3, and no order of the runs brings
-that near three hours on this instance.
+each checksum can be held to the last run's, and signs off each one with
+``--release`` and its own checks. ``make signoff`` builds the two families
+side by side, release 1.0 then its ECO and the grade then the grade with the
+hold, and signs off each database as soon as it is built and its lane is
+free. Two whole sign-offs at a time are what the 47 GB are known to hold, so
+there are two lanes, and each takes one grade database and one of the
+release family, because the grades' sign-offs are the longest.
 
-Each database goes its own way in ``make signoff``: it is built,
-compared with its record and, where it differs, signed off at once, so that
-its sign-off does not wait for the other databases' builds. In run
-release_5 the grant hold's database, whose audits are among the longest,
-was ready after 25 minutes, against 36 for the last build. At most two
-sign-offs run at a time.
-
-A release therefore signs off only what changed. Each database has a record
-in runs/release_inputs of the inputs of its last passing release run: every
-file that sign-off read with its checksum (the databases' DEF, GDS and
-netlists, the design description with its RTL, model and bench files, the
-constraints, the configuration and every file it includes), the files that
-its own checks read and the version of the sign-off command. ``make signoff``
-rebuilds all databases, compares each with its record, signs off with
-``--release`` only those that differ, and writes a new record for each that
-passes, which is committed with the run's record. A database that matches
-keeps the verdict of the run in its record, because sign-off would read the
-same files with the same command.
-
-A fifth database has no record, so a release that adds it signs off that
-database and any other whose inputs it changes. It joins SIGNOFF_PARTS with
-its build and configuration, and its sign-off starts once its own build
-ends, in one of the two slots. On this instance a database's own build and
-its sign-off took 173 minutes in run release_5 and 206 at release_4's
-sign-off speed (runs/release_5.rst), so one or two new databases side by
-side fit an eight-hour session, with a release run of about three to three
-and a half hours, but a second wave does not; on a machine of the earlier
-instance's speed a release run with two new databases would take under two
-hours. A change to an input that every database shares (the shared sign-off
-settings, a constraint file, the design description, the sign-off command
-itself) makes all of them differ, and ``make signoff-all`` would then take
-more than a session. Such a release is signed off in parts: ``make signoff
-SIGNOFF_PARTS="..."`` with at most two databases in each session, each
-part's records committed before the next part, and a last ``make signoff``
-that rebuilds everything and matches every database to those records.
+The sign-off of one database cannot end before its constraint audits, two
+single-threaded sessions that start only when its timing sessions end. On this
+machine instance they took 133 to 160 minutes for a grade database (runs
+release_4 and release_5), and the release family's sign-offs took 83 and 95
+minutes in release_3, so each lane runs about four hours of sign-off after 25
+to 40 minutes of builds, and a run of all four takes about five hours (316
+minutes in release_3). A release that changes any input of every database
+therefore takes most of an eight-hour session, and is started early in one.
