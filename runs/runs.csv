@@ -39,3 +39,10 @@ release_3/rce_eco,bfb59da,ECO sign-off PASS --release at the raised RC (make sig
 release_3/rce_900_me1,patched copy,grant hold (metal-only ECO) sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 4dd6158),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,0.988,1.872,0,8.6,release_3.rst
 release_4/rce_900_me1,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (make signoff at 5847422; the other three matched to release_3),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,,1.872 (worst rail),0,8.6,release_4.rst
 release_5/rce_900_me1,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (make signoff at b8cd51f with SIGNOFF_ALWAYS=grade_900_me1; the other three matched to release_3),74291,12234,10808,237.330 x 158.220,,60.8 (worst of all groups),0.0,,,15.3,,0,,1.872 (worst rail),0,8.6,release_5.rst
+room_synth/rce,509599f,synthesis of release 1.0 with the 16-bit room,55471,12466,,,,,,,,,,,,,,,grant_room.rst
+room_synth/rce_900,509599f,synthesis of the grade with the 16-bit room,57144,12466,,,,,,,,,,,,,,,grant_room.rst
+room_synth/rce_900_hold,patched copy,synthesis of the grade with the hold and the 16-bit room,56743,12468,,,,,,,,,,,,,,,grant_room.rst
+so_rce_slack,509599f,release 1.0 laid out again: sign-off slack and electrical only,,12466,11126.9,237.330 x 158.220,,8.7 (worst of all groups),0.0,,,11.5,,,,,,,grant_room.rst
+so_eco_slack,509599f,kit-update ECO on the new release 1.0: sign-off slack and electrical only,,12466,11325.2,237.330 x 158.220,,0.2 (worst of all groups),0.0,,,10.8,,,,,,,grant_room.rst
+so_900_slack,509599f,grade laid out again: sign-off slack and electrical only,,12490,11494.9,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,15.0,,,,,,,grant_room.rst
+so_hold_slack,patched copy,grade with the hold laid out from its RTL: sign-off slack and electrical only,,12492,11749.4,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,,,,,,grant_room.rst

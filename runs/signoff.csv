@@ -5,7 +5,7 @@ rce,bench_single_headers_per_kcycle,440
 rce,bench_single_loop_cycles_x10,91
 rce,bench_workload_window_from_ns,10108
 rce,bench_workload_window_to_ns,12608
-rce,cell_area_um2,10602.8
+rce,cell_area_um2,10975.3
 rce,core_area_um2,35860.2
 rce,die_area_um2,37550.4
 rce,excepted_endpoints,4
@@ -15,9 +15,9 @@ rce,max_delays_ns,2.25
 rce,period_ns,1.25
 rce,power_mw,56.4835
 rce,setup_slack_ns,0.020361
-rce,synth_cells,51754
+rce,synth_cells,55471
 rce,timed_endpoints,53358
-rce,wire_length_um,838185
+rce,wire_length_um,816587
 rce_900,bench_grants_per_kcycle,1000
 rce_900,bench_headers_per_kcycle,999
 rce_900,bench_single_headers_per_kcycle,440
@@ -37,41 +37,22 @@ rce_900,setup_slack_ns,0.06014
 rce_900,synth_cells,53788
 rce_900,timed_endpoints,53406
 rce_900,wire_length_um,799283
-rce_900_me1,bench_grants_per_kcycle,1000
-rce_900_me1,bench_headers_per_kcycle,999
-rce_900_me1,bench_single_headers_per_kcycle,440
-rce_900_me1,bench_single_loop_cycles_x10,91
-rce_900_me1,bench_workload_window_from_ns,8992
-rce_900_me1,bench_workload_window_to_ns,11216
-rce_900_me1,cell_area_um2,10807.8
-rce_900_me1,core_area_um2,35860.2
-rce_900_me1,die_area_um2,37550.4
-rce_900_me1,excepted_endpoints,8
-rce_900_me1,exceptions,8
-rce_900_me1,hold_slack_ns,0.015285
-rce_900_me1,max_delays_ns,12.111
-rce_900_me1,period_ns,1.111
-rce_900_me1,power_mw,62.2774
-rce_900_me1,setup_slack_ns,0.060771
-rce_900_me1,synth_cells,53718
-rce_900_me1,timed_endpoints,53410
-rce_900_me1,wire_length_um,799505
 rce_eco,bench_grants_per_kcycle,1000
 rce_eco,bench_headers_per_kcycle,999
 rce_eco,bench_single_headers_per_kcycle,440
 rce_eco,bench_single_loop_cycles_x10,91
 rce_eco,bench_workload_window_from_ns,10108
 rce_eco,bench_workload_window_to_ns,12608
-rce_eco,cell_area_um2,10781.1
+rce_eco,cell_area_um2,11173.5
 rce_eco,core_area_um2,35860.2
 rce_eco,die_area_um2,37550.4
 rce_eco,excepted_endpoints,4
 rce_eco,exceptions,6
-rce_eco,hold_slack_ns,0.014708
+rce_eco,hold_slack_ns,0.010799
 rce_eco,max_delays_ns,2.25
 rce_eco,period_ns,1.25
-rce_eco,power_mw,57.091
-rce_eco,setup_slack_ns,0.009873
-rce_eco,synth_cells,51754
+rce_eco,power_mw,57.007
+rce_eco,setup_slack_ns,0.000228
+rce_eco,synth_cells,55471
 rce_eco,timed_endpoints,53358
-rce_eco,wire_length_um,841394
+rce_eco,wire_length_um,821452
