@@ -37,6 +37,25 @@ rce_900,setup_slack_ns,0.06014
 rce_900,synth_cells,53788
 rce_900,timed_endpoints,53406
 rce_900,wire_length_um,799283
+rce_900_hold,bench_grants_per_kcycle,1000
+rce_900_hold,bench_headers_per_kcycle,999
+rce_900_hold,bench_single_headers_per_kcycle,440
+rce_900_hold,bench_single_loop_cycles_x10,91
+rce_900_hold,bench_workload_window_from_ns,8992
+rce_900_hold,bench_workload_window_to_ns,11216
+rce_900_hold,cell_area_um2,11597.8
+rce_900_hold,core_area_um2,35860.2
+rce_900_hold,die_area_um2,37550.4
+rce_900_hold,excepted_endpoints,8
+rce_900_hold,exceptions,8
+rce_900_hold,hold_slack_ns,0.015144
+rce_900_hold,max_delays_ns,12.111
+rce_900_hold,period_ns,1.111
+rce_900_hold,power_mw,64.1398
+rce_900_hold,setup_slack_ns,0.031648
+rce_900_hold,synth_cells,56743
+rce_900_hold,timed_endpoints,54438
+rce_900_hold,wire_length_um,865221
 rce_eco,bench_grants_per_kcycle,1000
 rce_eco,bench_headers_per_kcycle,999
 rce_eco,bench_single_headers_per_kcycle,440
