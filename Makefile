@@ -170,10 +170,10 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # own way: it is built (the release family's two one after the other, beside
 # the grade family's two) and signed off with --release and the own checks on
 # its netlist as soon as its lane is free. Two whole runs are what the memory
-# is known to hold, so there are two lanes (flock), and each takes one grade
-# database, whose constraint audits make its sign-off the longest, and one of
-# the release family. Each part logs to build/signoff_PART.log, and
-# build/release_PART.log has its times.
+# holds (a third beside them was killed for want of it), so there are two
+# lanes (flock), and each takes one grade database and one of the release
+# family. Each part logs to build/signoff_PART.log, and build/release_PART.log
+# has its times.
 SIGNOFF_JOBS = 7
 SIGNOFF_PARTS = grade_900_hold grade_900 release_1.0_eco release_1.0
 signoff_lane_grade_900 = 1

@@ -178,32 +178,24 @@ clocks inside the block.
      - Insertion delay, FF
      - Skew at the port registers, SS
    * - ``core_clk``, release
-     - 359.8 ps
-     - 259.1 ps
-     - 202.1 ps
-     - 17.1 ps (444 registers)
-   * - ``core_clk``, ECO
-     - 366.8 ps
-     - 264.0 ps
-     - 205.8 ps
-     - 18.1 ps
+     - 364.4 ps
+     - 258.7 ps
+     - 199.1 ps
+     - 25.4 ps (442 registers)
    * - ``dp_clk``, release
-     - 307.1 ps
-     - 224.1 ps
-     - 176.1 ps
-     - 4.5 ps (1,152 registers)
-   * - ``dp_clk``, ECO
-     - 316.4 ps
-     - 231.0 ps
-     - 181.5 ps
-     - 4.8 ps
+     - 328.8 ps
+     - 237.7 ps
+     - 186.0 ps
+     - 7.2 ps (1,152 registers)
 
 The insertion delay is the mean clock arrival at the block's registers from
 the clock pin, and the skew is the spread of the port registers about it,
-both from sign-off's timing of the extracted databases in run ``release_1``.
-The ECO changes no clock tree cell or wire (sign-off's frozen check), and its
-delays are longer only because its parasitics carry the kit update's 8 % of
-wire capacitance. A chip built with the update balances against the ECO's.
+both from sign-off's timing of the extracted release database in run
+``release_6``. The ECO changes no clock tree cell or wire (sign-off's frozen
+check), and its delays are longer only because its parasitics carry the kit
+update's 8 % of wire capacitance; its clocks were not reported since the
+grant scheduler's room change, because its sign-off did not reach its end.
+A chip built with the update balances against the ECO's.
 
 Every port budget is the time that the chip may use outside the block, and it
 counts from the block's mean register arrival, not from the clock pin. A
@@ -407,21 +399,19 @@ Drop
 ~~~~
 
 Sign-off's static drop from the feed points to the cell pins, at the typical
-corner on the workload's power, is 0.926 % (6.48 mV) on VDD and 1.236 %
-(8.65 mV) on VSS for the release database, and 0.979 % and 1.270 % for the
-ECO database at the raised capacitance (run ``release_1``). The flow's drop
-stage had estimated 0.99 % and 1.27 % for the ECO (runs/bump_plan.rst).
-Taken over the workload's measured window instead of the whole run, the
-figures are 0.934 % and 1.241 %, and 0.988 % and 1.276 % (``release_1b``). Both rest on the SRAM's typical-only Liberty and are
+corner on the workload's power over its measured window, is 1.024 % (7.17 mV)
+on VDD and 1.316 % (9.21 mV) on VSS for the release database (run
+``release_6``). The ECO database passed the same check there at the raised
+capacitance. Both rest on the SRAM's typical-only Liberty and are
 estimates. Drops in a hierarchy add, so these are the block's share of the
 chip's 2.5 % per rail, and everything above the feed points (package, bumps
 and chip metal) comes on top. If the cells are to see no more than 2.5 % in
 all, the chip has about 1.2 % left above the block's feed points on each rail.
 
-Sign-off's workload power at the typical corner is 54.3 mW for the release
-database and 54.8 mW for the ECO, 36.7 mW of it in the 16 macros, and 56.5 and
-57.1 mW over the measured window. The macros' figure comes from their Liberty with ungated
-clocks, about 2.3 mW each, which covers the specification's 2.0 mW per macro.
+Sign-off's workload power at the typical corner, over the measured window, is
+56.4 mW for the release database and 57.0 mW for the ECO (runs ``release_6``
+and ``so_eco_record``), 37.0 mW of it in the 16 macros. The macros' figure
+comes from their Liberty with ungated clocks, about 2.3 mW each, which covers the specification's 2.0 mW per macro.
 
 SRAM
 ----
@@ -451,8 +441,8 @@ Kit-update ECO
 
 The late kit update bans every cell with a series stack of four or more
 transistors and every SLVT sequential cell, and raises wire capacitance by 8 %
-on every routing layer (runs/kit_damage.rst). The release database held
-2,233 banned instances, all four- and five-input AND and OR gates, and no
+on every routing layer (runs/kit_damage.rst). The release database holds
+2,364 banned instances, all four- and five-input AND and OR gates, and no
 banned sequential cell. The ECO (runs/eco.rst) replaced each by a three-input
 gate of the same name in the same place, fed by a new two- or three-input
 gate, repaired hold behind them at the raised capacitance, and routed only the
@@ -460,25 +450,29 @@ nets on the changed cells. Ports, pins and their order, the outline, the
 macros, the rows, the clock tree, the power grid and the place of every cell
 that it kept are as in the release database.
 
+The counts below are those of the database built since the grant scheduler's
+room change (runs ``release_6``, ``so_rce_slack`` and ``so_eco_slack``, the
+ECO's own checks and its flow report).
+
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Count
    * - Banned cells replaced in place by a three-input gate
-     - 2,233 (AND4 1,239, AND5 544, OR5 235, OR4 215)
+     - 2,364 (AND4 1,300, AND5 553, OR4 267, OR5 244)
    * - Feeder gates added
-     - 2,233
-   * - Hold buffers added
-     - 369
-   * - Slew: faster flavour of a driver, buffers added
-     - 5, 4
-   * - Standard cells changed, share of the release's 72,239
-     - 4,844, 6.71 %; none moved
+     - 2,364
+   * - Repair buffers added (hold and slew)
+     - 482, 2 of them for slew
+   * - Slew: faster flavour of a driver
+     - 5
+   * - Standard cells changed, share of the release's 76,678
+     - 5,215, 6.80 %; none moved
    * - Setup, worst, before and after (sign-off)
-     - +20.4 ps at the kit's RC, +9.8 ps at the raised RC
+     - +8.7 ps at the kit's RC, +0.2 ps at the raised RC
    * - Hold, worst, before and after (sign-off)
-     - +14.8 ps, +14.9 ps
+     - +11.5 ps, +10.8 ps
 
 The 900 MHz grade
 -----------------
@@ -504,35 +498,9 @@ What differs from release 1.0's databases:
 - The netlist is synthesized afresh, so cell and net names differ from release
   1.0's. Register names are the RTL's in all three databases.
 
-Its clocks, from sign-off's timing of the extracted grade database (run
-release_2):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Insertion delay, SS
-     - Insertion delay, TT
-     - Insertion delay, FF
-     - Skew at the port registers, SS (limit)
-   * - ``core_clk``, 1.111 ns
-     - 401.6 ps
-     - 283.4 ps
-     - 216.4 ps
-     - 41.4 ps of 55.5 (443 registers)
-   * - ``dp_clk``, 1.00 ns
-     - 307.5 ps
-     - 222.2 ps
-     - 173.4 ps
-     - 5.6 ps of 50 (1,152 registers)
-
-``core_clk``'s insertion delay is 35 to 42 ps longer than in release 1.0's
-databases, so a chip that balances against the grade takes these figures, not
-release 1.0's. The port budgets are release 1.0's in time (500 ps outside the
-block on the header link, 650 ps on the grant and acknowledgment links), so at
-1.111 ns the block keeps 139 ps less of each cycle on those ports. The worst
-setup paths of the grade are the ready inputs of the grant and acknowledgment
-links, with +60.1 ps at SS.
+The grade's clocks, drop and power have not been reported by sign-off since
+the grant scheduler's room change, which laid it out again. Its timing and
+limits were (run ``so_900_slack``), beside release 1.0's ECO database:
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +509,23 @@ links, with +60.1 ps at SS.
      - Grade
      - Release 1.0's ECO database
    * - Setup, worst at SS
-     - +60.1 ps
-     - +9.8 ps
+     - +19.5 ps (``gnt_ready`` into its skid buffer)
+     - +0.2 ps (``dp_rst_n`` into its synchronizer)
    * - Hold, worst at FF
-     - +15.3 ps
-     - +14.9 ps
-   * - Power on the workload, TT
-     - 62.3 mW
-     - 57.1 mW
-   * - Static drop, VDD and VSS
-     - 0.988 % and 1.872 %
-     - 0.988 % and 1.276 %
+     - +15.0 ps
+     - +10.8 ps
+   * - Worst slew, of 320 ps
+     - 298.9 ps
+     - 303.1 ps
    * - Standard cells (own check), SLVT share
-     - 74,291, 8.6 %
-     - 74,845, 7.3 %
+     - 80,222, 16.4 %
+     - 79,524, 6.3 %
 
-The VSS drop rises more than the power, since its worst point, a cell at
-(12.9, 61.0) um in the west strip's reach, lies between bumps. It is within
-the 2.5 % per rail, with 0.6 points left for what the chip adds.
+The port budgets are release 1.0's in time (500 ps outside the block on the
+header link, 650 ps on the grant and acknowledgment links), so at 1.111 ns
+the block keeps 139 ps less of each cycle on those ports. A chip that
+balances against the grade takes its own views' clock latency, not release
+1.0's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -581,19 +548,19 @@ flop's scan path as it is.
      - Centres, um
    * - 0 to 3
      - grant scheduler, ``core_clk``
-     - (24.2, 128.6), (84.0, 128.4), (142.5, 127.2), (208.9, 123.3)
+     - (24.4, 125.0), (87.9, 132.7), (152.5, 126.8), (208.4, 121.5)
    * - 4, 5
      - sender state, ``core_clk``
-     - (94.8, 76.2), (160.6, 77.0)
+     - (94.2, 81.9), (160.1, 64.3)
    * - 6, 7
      - record tracker, ``core_clk``
-     - (85.8, 59.2), (104.8, 65.5)
+     - (87.7, 53.8), (111.5, 70.2)
    * - 8
      - intake, ``core_clk``
-     - (50.0, 109.5)
+     - (31.4, 104.2)
    * - 9
      - acknowledgment builder, ``core_clk``
-     - (157.2, 138.7)
+     - (159.8, 139.3)
    * - 10, 11
      - pass-through, ``dp_clk``
      - (3.8, 49.4), (232.2, 49.4)

@@ -337,7 +337,10 @@ The floorplan stage derives the die from these areas at the specification's
 margin of 2.16 um on every side for the pins, then rounds the core to whole
 row pairs and sites. The core is 233.010 by 153.900 um (4,315 sites of
 0.054 um and 570 rows of 0.27 um), and the die is 237.330 by 158.220 um,
-exactly 1.5:1, at 52.92% starting utilization (runs/placement.rst).
+exactly 1.5:1, at 52.92% starting utilization (runs/placement.rst). That die
+is frozen for every database (``DIE_SIZE``), so the starting utilization
+follows the netlist: 53.96% for release 1.0 since the grant scheduler's
+room grew to 16 bits (runs/grant_room.rst).
 
 Layout adds taps, repair buffers and the hold buffers. The detailed placement
 on the frozen grid holds 62,109 cells (9,197.3 um2), 57.0% of the core with the
@@ -725,19 +728,19 @@ Spare cells
 ~~~~~~~~~~~
 
 Release 1.0's databases have no spare cells, so a fix after tape-out needs
-every layer. The grade has them, so that a small logic fix can be made in the
-metal layers alone. Each of twelve groups holds two NAND2, two NOR2, two INV,
-one BUF, one AOI22, one OAI22, one NAND3, one XOR2 and two scan flops, all RVT
-and of the smallest drive the flow allows, with a tie cell of its own on every
-input. The groups are spread over each unit's registers from west to east:
-four for the grant scheduler, two each for the sender state, the tracker and
-the pass-through, and one each for the intake and the acknowledgment builder.
-They are placed after global placement, at the centre of their unit's share of
-registers, and the detailed placement legalizes them. The gates are
-dont-touch, so repair neither sizes nor removes them. The flops take their
-unit's clock and ``scan_en``, and the stitch stage puts them into the chains,
-so they shift and are tested like every other flop. The 168 cells cost about
-20 um2 of the core.
+every layer. The grade and the grade with the grant hold have them, so that a
+small logic fix can be made in the metal layers alone. Each of twelve groups
+holds two NAND2, two NOR2, two INV, one BUF, one AOI22, one OAI22, one NAND3,
+one XOR2 and two scan flops, all RVT and of the smallest drive the flow
+allows, with a tie cell of its own on every input. The groups are spread over
+each unit's registers from west to east: four for the grant scheduler, two
+each for the sender state, the tracker and the pass-through, and one each for
+the intake and the acknowledgment builder. They are placed after global
+placement, at the centre of their unit's share of registers, and the detailed
+placement legalizes them. The gates are dont-touch, so repair neither sizes
+nor removes them. The flops take their unit's clock and ``scan_en``, and the
+stitch stage puts them into the chains, so they shift and are tested like
+every other flop. The 168 cells cost about 20 um2 of the core.
 
 
 The grant hold
@@ -797,20 +800,22 @@ flow/me1.mk) stay in the tree for that release and run at commit 2354dde.
 Release runs
 ------------
 
-A release run rebuilds every database from an empty build folder, so that
-each checksum can be held to the last run's, and signs off each one with
+A release run rebuilds every database from an empty build folder, so that each
+checksum can be held to the last run's, and signs off each one with
 ``--release`` and its own checks. ``make signoff`` builds the two families
 side by side, release 1.0 then its ECO and the grade then the grade with the
-hold, and signs off each database as soon as it is built and its lane is
-free. Two whole sign-offs at a time are what the 47 GB are known to hold, so
-there are two lanes, and each takes one grade database and one of the
-release family, because the grades' sign-offs are the longest.
+hold, and signs off each database as soon as it is built and its lane is free.
+Two whole sign-offs at a time are what the 47 GB hold, since a third run
+beside two was killed for want of memory twice (runs/release_6.rst), so there
+are two lanes, and each takes one grade database and one of the release
+family.
 
 The sign-off of one database cannot end before its constraint audits, two
-single-threaded sessions that start only when its timing sessions end. On this
-machine instance they took 133 to 160 minutes for a grade database (runs
-release_4 and release_5), and the release family's sign-offs took 83 and 95
-minutes in release_3, so each lane runs about four hours of sign-off after 25
-to 40 minutes of builds, and a run of all four takes about five hours (316
-minutes in release_3). A release that changes any input of every database
-therefore takes most of an eight-hour session, and is started early in one.
+single-threaded sessions that start only when its timing sessions end and go
+through every port twice. In run release_6, release 1.0's sign-off took 123
+minutes, 100 of them in the audits, and a whole run of the grade with the hold
+took 111 minutes (so_hold_record), so a run of all four takes about five
+hours, with up to 50 minutes of builds before the second lane starts
+(runs/release_6.rst). A change that moves the figures in runs/signoff.csv
+needs a run with ``--record`` for each database it touches before the release
+run, because a release run compares them and cannot write them.

@@ -46,3 +46,7 @@ so_rce_slack,509599f,release 1.0 laid out again: sign-off slack and electrical o
 so_eco_slack,509599f,kit-update ECO on the new release 1.0: sign-off slack and electrical only,,12466,11325.2,237.330 x 158.220,,0.2 (worst of all groups),0.0,,,10.8,,,,,,,grant_room.rst
 so_900_slack,509599f,grade laid out again: sign-off slack and electrical only,,12490,11494.9,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,15.0,,,,,,,grant_room.rst
 so_hold_slack,patched copy,grade with the hold laid out from its RTL: sign-off slack and electrical only,,12492,11749.4,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,,,,,,grant_room.rst
+release_6/rce,40adcc0,release 1.0 sign-off FAIL --release on record only (make signoff at 40adcc0; 28 checks passed),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_6.rst
+release_6/rce_eco,40adcc0,ECO sign-off killed for want of memory during its audits (make signoff at 40adcc0; 24 checks passed before),79524,12466,,237.330 x 158.220,,,,,,,,0,,,0,6.3,release_6.rst
+so_hold_record,patched copy,grant hold whole sign-off PASS with --record at 1.111 ns and the raised RC,82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,,,0,16.3,release_6.rst
+so_rce_release,40adcc0 RTL,release 1.0 sign-off PASS --release (at 68beb0b on release_6's database),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_6.rst
