@@ -24,19 +24,19 @@ rce_900,bench_single_headers_per_kcycle,440
 rce_900,bench_single_loop_cycles_x10,91
 rce_900,bench_workload_window_from_ns,8992
 rce_900,bench_workload_window_to_ns,11216
-rce_900,cell_area_um2,10807.8
+rce_900,cell_area_um2,11343.3
 rce_900,core_area_um2,35860.2
 rce_900,die_area_um2,37550.4
 rce_900,excepted_endpoints,8
 rce_900,exceptions,8
-rce_900,hold_slack_ns,0.015285
+rce_900,hold_slack_ns,0.014954
 rce_900,max_delays_ns,12.111
 rce_900,period_ns,1.111
-rce_900,power_mw,62.277
-rce_900,setup_slack_ns,0.06014
-rce_900,synth_cells,53788
+rce_900,power_mw,63.3909
+rce_900,setup_slack_ns,0.019485
+rce_900,synth_cells,57144
 rce_900,timed_endpoints,53406
-rce_900,wire_length_um,799283
+rce_900,wire_length_um,849050
 rce_900_hold,bench_grants_per_kcycle,1000
 rce_900_hold,bench_headers_per_kcycle,999
 rce_900_hold,bench_single_headers_per_kcycle,440
