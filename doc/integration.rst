@@ -498,9 +498,9 @@ What differs from release 1.0's databases:
 - The netlist is synthesized afresh, so cell and net names differ from release
   1.0's. Register names are the RTL's in all three databases.
 
-The grade's clocks, drop and power have not been reported by sign-off since
-the grant scheduler's room change, which laid it out again. Its timing and
-limits were (run ``so_900_slack``), beside release 1.0's ECO database:
+The grade's clocks have not been reported by sign-off since the grant
+scheduler's room change, which laid it out again. Its other figures (runs
+``so_900_slack`` and ``so_grade_checks``), beside release 1.0's ECO database:
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,12 @@ limits were (run ``so_900_slack``), beside release 1.0's ECO database:
    * - Worst slew, of 320 ps
      - 298.9 ps
      - 303.1 ps
+   * - Power on the workload, TT
+     - 63.4 mW
+     - 57.0 mW
+   * - Static drop, VDD and VSS
+     - 1.011 % and 1.647 %
+     - passed
    * - Standard cells (own check), SLVT share
      - 80,222, 16.4 %
      - 79,524, 6.3 %

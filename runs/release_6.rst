@@ -125,8 +125,12 @@ All ran in the clone of release_6 on its databases, with an empty HOME.
      - running when this record was written
    * - ``so_grade_record``
      - 2858672
-     - grade, ``--only size,placement,routing,slack,power --record``, from 20:58
-     - running when this record was written
+     - grade, ``--only size,placement,routing,slack,power --record``, 20:58 to 21:20
+     - five checks passed; figures written (synth_cells 57,144, cell area 11,343 um2, wire 849,050 um, power 63.4 mW, setup +19.5 ps, hold +15.0 ps)
+   * - ``so_grade_checks``
+     - c410ab9
+     - grade, every check but the constraint audits, record, levels and faults, ``--only`` with ``-j 6``, 21:21 to 21:57
+     - 25 checks passed (frozen ports, pins, pin order and outline; drop 1.011 % on VDD and 1.647 % on VSS; power 63.4 mW; DRC, LVS, gate-level runs and mutants)
 
 68beb0b differs from 40adcc0 only in runs/signoff.csv, with the figures of
 ``so_eco_record`` and ``so_rce_record``, and in documents. A record cannot be
@@ -155,4 +159,5 @@ use stood at about 27 GB, since each run's own process keeps 6 to 9 GB, and
 a third run's first half hour took it past 44 GB.
 
 Not run: a ``make signoff`` that passes for all four, ``--release`` runs of
-the ECO and the grade, ATPG, and DRC with a real SRAM layout.
+the ECO and the grade, the grade's constraint audits, ATPG, and DRC with a
+real SRAM layout.
