@@ -121,8 +121,8 @@ All ran in the clone of release_6 on its databases, with an empty HOME.
      - killed by the kernel for want of memory at about 19:34, before any check ended, when memory in use reached 45.7 GB beside the other two runs
    * - ``so_hold_release``
      - 2858672
-     - grade with the hold, whole run with ``--release -j 5``, from 20:37
-     - running when this record was written
+     - grade with the hold, whole run with ``--release -j 5``, 20:37 to 22:30
+     - SIGNOFF PASS, 30 checks passed, record 21 of 21
    * - ``so_grade_record``
      - 2858672
      - grade, ``--only size,placement,routing,slack,power --record``, 20:58 to 21:20

@@ -51,3 +51,4 @@ release_6/rce_eco,40adcc0,ECO sign-off killed for want of memory during its audi
 so_hold_record,patched copy,grant hold whole sign-off PASS with --record at 1.111 ns and the raised RC,82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,,,0,16.3,release_6.rst
 so_rce_release,40adcc0 RTL,release 1.0 sign-off PASS --release (at 68beb0b on release_6's database),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_6.rst
 so_grade_checks,40adcc0 RTL,grade: every sign-off check but the constraint audits (--only; 25 passed) at c410ab9 on release_6's database,80222,12490,11343,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,15.0,,0,1.011,1.647,0,16.4,release_6.rst
+so_hold_release,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (at 2858672 on release_6's database),82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,,,0,16.3,release_6.rst

@@ -42,7 +42,7 @@ all four byte for byte as in the work tree. Each database stands as follows:
 | Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks (`so_rce_release` at 68beb0b on `release_6`'s database, after `release_6` had failed only its record check, which still held release 1.2's figures) | 4 of 4 (`release_6`) |
 | Kit-update ECO | every check but the constraint audits passed in `release_6`, whose sign-off was then killed for want of memory, and a second run was killed the same way; timing and electrical passed in `so_eco_slack` | 7 of 7 (`release_6`) |
 | 900 MHz grade | every check but the constraint audits passed (`so_grade_checks`, 25 checks with `--only`), after its record was renewed (`so_grade_record`); no `--release` run | 5 of 5 on `release_6`'s database |
-| Grade with the grant hold | **SIGNOFF PASS** in a whole run with `--record` (`so_hold_record`, 29 checks), which wrote its first record of figures; a `--release` run (`so_hold_release`) had not ended at this commit | 6 of 6 on `release_6`'s database, and the hold run fails on the grade's netlist as it should |
+| Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks (`so_hold_release` at 2858672 on `release_6`'s database, after a whole run with `--record`, `so_hold_record`, had written its first record of figures) | 6 of 6 on `release_6`'s database, and the hold run fails on the grade's netlist as it should |
 
 Earlier releases, each closed by one `make signoff` in a fresh clone with an
 empty `build/` (`release_4` signed off the grade with the hold and matched
@@ -82,14 +82,14 @@ since the room change.
 | Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `so_eco_slack`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick) |
 | Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +15.0 ps at FF | +15.1 ps at FF |
 | Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
-| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | passed (`release_6`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | passed (`so_hold_record`) |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_6`) | pass, the same (`so_grade_checks`) | pass, the same (`so_hold_record`) |
+| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | passed (`release_6`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | VDD 1.010%, VSS 1.385% (`so_hold_release`) |
+| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_6`) | pass, the same (`so_grade_checks`) | pass, the same (`so_hold_release`) |
 | Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, spare flops in them (own check) |
 | SLVT share | at most 32% of cells | 5.9% (own check) | 6.3% (own check) | 16.4% (own check) | 16.3% (own check) |
 | Power on the workload, TT | | 56.4 mW | 57.0 mW (`so_eco_record`) | 63.4 mW (`so_grade_checks`) | 64.1 mW |
 | Banned instances of the kit update | none after the update | 2,364, built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 5,215 of 76,678 (6.80%), none moved (own check) | | |
-| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_6`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `so_hold_record`) |
+| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_6`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `so_hold_release`) |
 | Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`, `so_rce_release`) | the same RTL | 999 and 1,000 at 1.111 ns (`so_grade_checks`) | 999 and 1,000 at 1.111 ns, hold clear |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix except behind a full write buffer (a few descriptors in 10,000) | the same RTL | the same RTL | the same RTL there |
 | Cells | about 50,000 at synthesis | 55,471 at synthesis, 76,678 placed (own check) | 79,524 placed | 57,144 at synthesis, 80,222 placed | 56,743 at synthesis, 82,264 placed |
