@@ -132,6 +132,18 @@ All ran in the clone of release_6 on its databases, with an empty HOME.
      - grade, every check but the constraint audits, record, levels and faults, ``--only`` with ``-j 6``, 21:21 to 21:57
      - 25 checks passed (frozen ports, pins, pin order and outline; drop 1.011 % on VDD and 1.647 % on VSS; power 63.4 mW; DRC, LVS, gate-level runs and mutants)
 
+The grade with the hold's release run ended so:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 1076 s
+   PASS  ir           2 of 2 items passed, 2350 s
+   PASS  drc          3 of 3 items passed, 2736 s
+   PASS  clocks       16 of 16 items passed, 6759 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rce_900_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 68beb0b differs from 40adcc0 only in runs/signoff.csv, with the figures of
 ``so_eco_record`` and ``so_rce_record``, and in documents. A record cannot be
 written in a ``--release`` run, so a database whose figures moved needs a run

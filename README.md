@@ -71,22 +71,22 @@ its run: `release_6` (make signoff at 40adcc0), `so_rce_release` (release 1.0 wi
 (a whole run with `--record` on `release_6`'s database of the grade with the
 hold), `so_eco_record` and `so_grade_record` (sign-off's size, placement, routing,
 timing and power checks with `--record` on `release_6`'s ECO and grade),
-`so_grade_checks` (every check of the grade but the constraint audits) and
-the timing runs `so_eco_slack` and `so_900_slack`, all described in
-[runs/](runs/) and listed in `runs/runs.csv`. A dash is a figure not measured
-since the room change.
+`so_grade_checks` (every check of the grade but the constraint audits),
+`so_hold_release` (the grade with the hold with `--release`) and the timing
+runs `so_eco_slack`, `so_900_slack` and `so_hold_slack`, all described in
+[runs/](runs/) and listed in `runs/runs.csv`.
 
 | Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
-| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `so_eco_slack`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick) |
+| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `so_eco_slack`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick; `so_hold_release`) |
 | Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +15.0 ps at FF | +15.1 ps at FF |
 | Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
 | Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | passed (`release_6`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | VDD 1.010%, VSS 1.385% (`so_hold_release`) |
 | DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_6`) | pass, the same (`so_grade_checks`) | pass, the same (`so_hold_release`) |
 | Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, spare flops in them (own check) |
 | SLVT share | at most 32% of cells | 5.9% (own check) | 6.3% (own check) | 16.4% (own check) | 16.3% (own check) |
-| Power on the workload, TT | | 56.4 mW | 57.0 mW (`so_eco_record`) | 63.4 mW (`so_grade_checks`) | 64.1 mW |
+| Power on the workload, TT | | 56.4 mW | 57.0 mW (`so_eco_record`) | 63.4 mW (`so_grade_checks`) | 64.1 mW (`so_hold_release`) |
 | Banned instances of the kit update | none after the update | 2,364, built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 5,215 of 76,678 (6.80%), none moved (own check) | | |
 | Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_6`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `so_hold_release`) |
