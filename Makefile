@@ -172,14 +172,19 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # its netlist as soon as its lane is free. Two whole runs are what the memory
 # holds (a third beside them was killed for want of it), so there are two
 # lanes (flock), and each takes one grade database and one of the release
-# family. Each part logs to build/signoff_PART.log, and build/release_PART.log
-# has its times.
+# family. Two sign-offs that began in the same minute took 43.8 GB of the 47
+# in their first minutes and the kernel killed one (release_7), so no part
+# starts within SIGNOFF_START_GAP seconds of another (flow/signoff_lane.sh);
+# 15 minutes apart, two ran side by side in release_6. The ECO, the longest,
+# shares its lane with the grade. Each part logs to build/signoff_PART.log,
+# and build/release_PART.log has its times.
 SIGNOFF_JOBS = 7
 SIGNOFF_PARTS = grade_900_hold grade_900 release_1.0_eco release_1.0
+SIGNOFF_START_GAP = 900
 signoff_lane_grade_900 = 1
-signoff_lane_release_1.0 = 1
+signoff_lane_release_1.0_eco = 1
 signoff_lane_grade_900_hold = 2
-signoff_lane_release_1.0_eco = 2
+signoff_lane_release_1.0 = 2
 part_config_release_1.0 = rce
 part_config_release_1.0_eco = rce_eco
 part_config_grade_900 = rce_900
@@ -193,7 +198,7 @@ HOLD_CHECKS = ECO_DEF=build/flow_900_hold/final/$(DESIGN).def ECO_NETLIST=build/
   $(addprefix build-part-,$(SIGNOFF_PARTS)) $(addprefix release-part-,$(SIGNOFF_PARTS))
 signoff:
 	$(MAKE) --no-print-directory kit-files
-	@rm -f build/signoff_lane_*
+	@rm -f build/signoff_lane_* build/signoff_start
 	@status=0; $(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) -k $(addprefix release-part-,$(SIGNOFF_PARTS)) \
 	  || status=1; $(MAKE) --no-print-directory signoff-summary; exit $$status
 signoff-summary:
@@ -220,11 +225,10 @@ release-part-grade_900_hold: build-part-release_1.0
 clock_now = date -u +%H:%M:%S
 define release_part
 release-part-$(1): build-part-$(1)
-	@log=build/release_$(1).log; echo "built $$$$($$(clock_now))" > $$$$log; \
-	echo "$(1): signed off in lane $$(signoff_lane_$(1)), log in build/signoff_$(1).log"; \
-	flock build/signoff_lane_$$(signoff_lane_$(1)) sh -c 'echo "sign-off started $$$$($$(clock_now))" >> $$$$0; \
-	  $$(MAKE) --no-print-directory -j1 signoff-$(1)' $$$$log; status=$$$$?; \
-	echo "sign-off ended $$$$($$(clock_now)), status $$$$status" >> $$$$log; exit $$$$status
+	@echo "built $$$$($$(clock_now))" > build/release_$(1).log
+	@echo "$(1): signed off in lane $$(signoff_lane_$(1)), log in build/signoff_$(1).log"
+	@sh flow/signoff_lane.sh build/signoff_lane_$$(signoff_lane_$(1)) build/signoff_start $$(SIGNOFF_START_GAP) \
+	  build/release_$(1).log $$(MAKE) --no-print-directory -j1 signoff-$(1)
 endef
 $(foreach part,$(SIGNOFF_PARTS),$(eval $(call release_part,$(part))))
 
