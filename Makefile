@@ -177,8 +177,12 @@ doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
 # starts within SIGNOFF_START_GAP seconds of another (flow/signoff_lane.sh);
 # 15 minutes apart, two ran side by side in release_6. The ECO, the longest,
 # shares its lane with the grade. Each part logs to build/signoff_PART.log,
-# and build/release_PART.log has its times.
-SIGNOFF_JOBS = 7
+# and build/release_PART.log has its times. SIGNOFF_JOBS bounds the peak: at
+# 7, a run's six timing sessions (3.1 to 3.7 GB each) ran at once beside its
+# own process (6.4 to 7.1 GB), and with the other lane's run in its audits
+# memory in use reached 42.7 GB (release_8). Four jobs took no longer
+# (so_rce_release, 107 minutes).
+SIGNOFF_JOBS = 4
 SIGNOFF_PARTS = grade_900_hold grade_900 release_1.0_eco release_1.0
 SIGNOFF_START_GAP = 900
 signoff_lane_grade_900 = 1
