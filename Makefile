@@ -193,7 +193,7 @@ part_config_release_1.0 = rce
 part_config_release_1.0_eco = rce_eco
 part_config_grade_900 = rce_900
 part_config_grade_900_hold = rce_900_hold
-GRADE_CHECKS = ECO_DEF=build/flow_900/final/$(DESIGN).def ECO_NETLIST=build/flow_900/final/$(DESIGN).v \
+GRADE_CHECKS = ECO_DEF=build/flow_900/clock_eco/final/$(DESIGN).def ECO_NETLIST=build/flow_900/clock_eco/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade
 HOLD_CHECKS = ECO_DEF=build/flow_900_hold/final/$(DESIGN).def ECO_NETLIST=build/flow_900_hold/final/$(DESIGN).v \
   ECO_RELEASE_DEF=build/flow/final/$(DESIGN).def ECO_NAME=grade_hold
@@ -213,7 +213,7 @@ signoff-summary:
 # for those of the part that runs beside it in its family.
 build_part_release_1.0 = final views
 build_part_release_1.0_eco = eco eco-views
-build_part_grade_900 = GRADE=900 final views design
+build_part_grade_900 = GRADE=900 clock-eco clock-eco-views design
 build_part_grade_900_hold = GRADE=900 VARIANT=hold final views hold-source
 build-part-release_1.0_eco: build-part-release_1.0
 build-part-grade_900_hold: build-part-grade_900
@@ -249,6 +249,7 @@ $(eval $(call signoff_part,release_1.0,$$(MAKE) --no-print-directory own-checks 
 $(eval $(call signoff_part,release_1.0_eco,$$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$$(ECO_DIR)/final/$$(DESIGN).v \
   CHECK_DIR=build/checks/eco OWN_CHECKS="$$(OWN_CHECKS) $$(ECO_CHECKS)" || status=1;))
 $(eval $(call signoff_part,grade_900,$$(MAKE) --no-print-directory own-checks GRADE=900 CHECK_DIR=build/checks/900 \
+  CHECK_NETLIST=build/flow_900/clock_eco/final/$$(DESIGN).v \
   $$(GRADE_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned" || status=1;))
 $(eval $(call signoff_part,grade_900_hold,$$(MAKE) --no-print-directory own-checks GRADE=900 VARIANT=hold CHECK_DIR=build/checks/900_hold \
   $$(HOLD_CHECKS) OWN_CHECKS="$$(OWN_CHECKS) eco-banned grant-hold" || status=1; \

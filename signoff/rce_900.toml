@@ -10,8 +10,10 @@ design = "build/flow_900/design.json"
 
 [files]
 synth = "build/flow_900/synth/rce.v"
-def = "build/flow_900/final/rce.def"
-gds = "build/flow_900/final/rce.gds"
+# the grade's database: its flow's routed layout after the clock-sink ECO
+# (make clock-eco GRADE=900)
+def = "build/flow_900/clock_eco/final/rce.def"
+gds = "build/flow_900/clock_eco/final/rce.gds"
 
 # The chip takes the grade where it takes release 1.0's database
 [frozen]
