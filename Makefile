@@ -159,10 +159,12 @@ include flow/grade.mk
 include flow/hold.mk
 
 # The README's pictures (committed, made here): the floorplan from the final
-# DEF, and the routed layout from the GDS
-doc-image: $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).gds
-	python3 flow/image_floorplan.py $(FLOW_DIR)/final/$(DESIGN).def --out doc/layout$(if $(GRADE),_$(GRADE)).png --width 600
-	python3 flow/image_routed.py --gds $(FLOW_DIR)/final/$(DESIGN).gds --out doc/layout_routed$(if $(GRADE),_$(GRADE)).png --width 600
+# DEF, and the routed layout from the GDS; the grade's from its database,
+# after the clock-sink ECO
+IMAGE_FINAL = $(FLOW_DIR)$(if $(GRADE),$(if $(VARIANT),,/clock_eco))/final/$(DESIGN)
+doc-image: $(IMAGE_FINAL).def $(IMAGE_FINAL).gds
+	python3 flow/image_floorplan.py $(IMAGE_FINAL).def --out doc/layout$(if $(GRADE),_$(GRADE)).png --width 600
+	python3 flow/image_routed.py --gds $(IMAGE_FINAL).gds --out doc/layout_routed$(if $(GRADE),_$(GRADE)).png --width 600
 
 # The whole sign-off from a clean checkout: release 1.0's database and its
 # kit-update ECO, the 900 MHz grade and the grade with the grant hold, each
