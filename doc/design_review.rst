@@ -595,3 +595,22 @@ A reading of release 1.2 at 1bbaa20 found the faults below.
        design did not change.
      - no new test; the bench's ``single`` run measures the loop (440
        headers per 1,000 cycles)
+   * - Two sign-offs started in the same minute (every build made) took
+       43.8 GB of the 47 and the kernel killed one; at seven jobs, a run's
+       six timing sessions beside the other lane's run took 42.7 GB.
+     - medium
+     - No sign-off starts within 15 minutes of another
+       (flow/signoff_lane.sh), and each runs four jobs.
+     - runs ``release_7`` and ``release_8`` (runs/release_8.rst)
+   * - The grade's first full sign-off after the room change failed its
+       clocks check: four clock pins above 60 ps at TT, the worst 203 ps,
+       where the tree builder had hung registers on leaf buffers of their
+       gated clock 38 to 45 um away.
+     - high
+     - A clock-sink ECO on the grade's routed database moves such sinks
+       to a sibling leaf within 20 um, or onto a new leaf buffer on the
+       same parent net; the grade's database is the ECO's. The tree
+       builder's clustering itself is not changed, so a new layout can
+       meet the same fault, and the ECO's report at TT shows it.
+     - ``make test-check-clock-slew GRADE=900`` (fails on the database
+       before the ECO); runs ``release_8`` and ``clock_eco_1``

@@ -16,7 +16,7 @@ one that ``make final`` builds and that sign-off signed off. The ECO database
 is the release database after the late kit update, closed by ECO (``make
 eco``) and signed off again at the raised wire capacitance. The 900 MHz grade
 is a new database of the same RTL with ``core_clk`` at 1.111 ns, built on the
-updated kit (see The 900 MHz grade). The grade with the grant hold is the
+updated kit and re-closed by a clock-sink ECO (see The 900 MHz grade). The grade with the grant hold is the
 grade's flow run on the RTL with ``CTRL.GRANT_HOLD`` added (see The grant
 hold).
 A chip at 800 MHz takes the ECO database, and one at 900 MHz the grade with
@@ -28,8 +28,8 @@ Views
 
 ``make views`` collects the hand-off views of the release database in
 ``build/flow/views/``, ``make eco-views`` those of the ECO database in
-``build/flow/eco/views/``, ``make views GRADE=900`` those of the grade in
-``build/flow_900/views/``, and ``make views GRADE=900 VARIANT=hold`` those of
+``build/flow/eco/views/``, ``make clock-eco-views GRADE=900`` those of the
+grade in ``build/flow_900/clock_eco/views/``, and ``make views GRADE=900 VARIANT=hold`` those of
 the grade with the grant hold in ``build/flow_900_hold/views/``. Each writes
 the abstract, the parasitics and the
 timing models from the final database, and copy the netlist, the GDS, the
@@ -479,12 +479,22 @@ The 900 MHz grade
 
 The grade is a third database: the same RTL with ``core_clk`` at 1.111 ns,
 built on the updated kit from synthesis on (``make final GRADE=900``, in
-``build/flow_900``) and signed off by signoff/rce_900.toml. It takes release
-1.0's place in the chip unchanged: its outline, pins, pin order and bump plan
-are release 1.0's, and sign-off's frozen check holds its ports, pin shapes,
-pin order and outline to release 1.0's final DEF. Its views come from ``make
-views GRADE=900`` in ``build/flow_900/views/``, the same set as the other
-databases, with the SPEF of each corner extracted at the raised capacitance.
+``build/flow_900``), then re-closed by a clock-sink ECO on its routed
+database (``make clock-eco GRADE=900``; the database is
+``build/flow_900/clock_eco/final/``), and signed off by
+signoff/rce_900.toml. It takes release 1.0's place in the chip unchanged: its
+outline, pins, pin order and bump plan are release 1.0's, and sign-off's
+frozen check holds its ports, pin shapes, pin order and outline to release
+1.0's final DEF. Its views come from ``make clock-eco-views GRADE=900`` in
+``build/flow_900/clock_eco/views/``, the same set as the other databases,
+with the SPEF of each corner extracted at the raised capacitance.
+
+The ECO moved two registers' clock pins to a sibling leaf buffer of their
+gated clock and gave a third a leaf buffer of its own (``eco_clock_leaf_0``,
+a BUFx12f on the parent net of its gated clock), since the tree builder had
+hung them on leaf buffers 38 to 45 um away and sign-off read up to 203 ps of
+clock slew at TT there, against 60 (runs/release_8.rst). Seven nets were
+routed again; no other cell moved.
 
 What differs from release 1.0's databases:
 

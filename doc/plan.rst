@@ -652,6 +652,13 @@ make's command line, which changes only these settings:
 - the die, fixed at release 1.0's 237.330 by 158.220 um instead of being
   sized from the netlist
 - the spare cells below
+- a clock-sink ECO on the routed database (``make clock-eco GRADE=900``),
+  whose result is the grade's database: a leaf clock net with a clock pin
+  above 54 ps at TT gives its sinks more than 20 um from the leaf buffer to
+  the nearest sibling leaf within 20 um, or to a new leaf buffer of the same
+  cell on the same parent net. Sign-off holds clock pins to 60 ps at TT, and
+  the tree builder had hung three of the grade's registers on leaf buffers
+  38 to 45 um away (runs/release_8.rst).
 
 The functional constraints differ from release 1.0's in the period and in the
 reset pin's bound of one period, which follows the period. The shift
@@ -808,7 +815,10 @@ hold, and signs off each database as soon as it is built and its lane is free.
 Two whole sign-offs at a time are what the 47 GB hold, since a third run
 beside two was killed for want of memory twice (runs/release_6.rst), so there
 are two lanes, and each takes one grade database and one of the release
-family.
+family: the ECO, the longest run, with the grade, and release 1.0 with the
+grade with the hold. A run's first minutes take the most memory, and two that
+started in the same minute were killed in release_7, so no sign-off starts
+within 15 minutes of another, and each runs four jobs (runs/release_8.rst).
 
 The sign-off of one database cannot end before its constraint audits, two
 single-threaded sessions that start only when its timing sessions end and go

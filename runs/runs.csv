@@ -52,3 +52,9 @@ so_hold_record,patched copy,grant hold whole sign-off PASS with --record at 1.11
 so_rce_release,40adcc0 RTL,release 1.0 sign-off PASS --release (at 68beb0b on release_6's database),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_6.rst
 so_grade_checks,40adcc0 RTL,grade: every sign-off check but the constraint audits (--only; 25 passed) at c410ab9 on release_6's database,80222,12490,11343,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,15.0,,0,1.011,1.647,0,16.4,release_6.rst
 so_hold_release,patched copy,grant hold sign-off PASS --release at 1.111 ns and the raised RC (at 2858672 on release_6's database),82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,,,0,16.3,release_6.rst
+release_7/rce_eco,40adcc0 RTL,ECO sign-off killed for want of memory in its first minutes (make signoff at 934078d; started beside release 1.0's in the same minute),79524,12466,,237.330 x 158.220,,,,,,,,,,,0,6.3,release_8.rst
+release_8/rce,40adcc0 RTL,release 1.0 sign-off PASS --release (make signoff at a16ea7d on release_6's database),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_8.rst
+release_8/rce_eco,40adcc0 RTL,ECO sign-off PASS --release (make signoff at a16ea7d; four jobs from 1f94871),79524,12466,11174,237.330 x 158.220,,0.2 (worst of all groups),0.0,,,10.8,,0,1.060,1.362,0,6.3,release_8.rst
+release_8/rce_900,40adcc0 RTL,grade sign-off FAIL --release on clocks alone (four clock pins above 60 ps at TT; 29 checks passed),80222,12490,11343,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,15.0,,0,,,0,16.4,release_8.rst
+release_8/rce_900_hold,patched copy,grant hold sign-off PASS --release (make signoff at a16ea7d; four jobs from 1f94871),82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,1.010,1.385,0,16.3,release_8.rst
+clock_eco_1,40adcc0 RTL,grade clock-sink ECO at 67f2e05 (two sinks moved and one leaf buffer added; flow timing; worst clock pin 48.7 ps at TT),80223,12490,,237.330 x 158.220,,1.6 (flow),,,,11.2 (flow),,0,,,0,,release_8.rst

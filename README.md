@@ -26,23 +26,27 @@ grant hold patched in:
 |---|---|---|---|
 | Release 1.0 | the block at 800 MHz, `make final` | `build/flow/final/` | `signoff/rce.toml` |
 | Kit-update ECO | release 1.0 re-closed by ECO after the late kit update, `make eco` | `build/flow/eco/final/` | `signoff/rce_eco.toml`, `[frozen]` to release 1.0 |
-| 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900` | `build/flow_900/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
+| 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900`, then a clock-sink ECO on the routed database, `make clock-eco GRADE=900` | `build/flow_900/clock_eco/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 | Grade with the grant hold | the grade's flow on the RTL with `CTRL.GRANT_HOLD` patched in (`eco/grant_hold.patch`), `make final GRADE=900 VARIANT=hold` | `build/flow_900_hold/final/` | `signoff/rce_900_hold.toml`, `[frozen]` as the grade |
 
 **Not signed off at this commit.** The grant scheduler's room now follows
 the interface page's Grants rule in every database
 ([runs/grant_room.rst](runs/grant_room.rst)), so all four databases were
-laid out again, and no `make signoff` has passed for all four since
-(`signoff/pending`). Run `release_6` ([runs/release_6.rst](runs/release_6.rst)),
-a `make signoff` in a fresh clone of 40adcc0 with an empty `build/`, rebuilt
-all four byte for byte as in the work tree. Each database stands as follows:
+laid out again. Run `release_8` ([runs/release_8.rst](runs/release_8.rst)),
+a `make signoff` at a16ea7d on the databases that `release_6` had built in a
+fresh clone of 40adcc0 ([runs/release_6.rst](runs/release_6.rst)), signed off
+three of them with `--release`; the grade failed its clocks check, and its
+database is now the grade's flow followed by a clock-sink ECO, whose
+`--release` sign-off (`so_grade_release`) had not ended at this commit. No
+`make signoff` has passed for all four since the room change
+(`signoff/pending`). Each database stands as follows:
 
 | Database | Sign-off since the room change | Own checks |
 |---|---|---|
-| Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks (`so_rce_release` at 68beb0b on `release_6`'s database, after `release_6` had failed only its record check, which still held release 1.2's figures) | 4 of 4 (`release_6`) |
-| Kit-update ECO | every check but the constraint audits passed in `release_6`, whose sign-off was then killed for want of memory, and a second run was killed the same way; timing and electrical passed in `so_eco_slack` | 7 of 7 (`release_6`) |
-| 900 MHz grade | every check but the constraint audits passed (`so_grade_checks`, 25 checks with `--only`), after its record was renewed (`so_grade_record`); no `--release` run | 5 of 5 on `release_6`'s database |
-| Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks (`so_hold_release` at 2858672 on `release_6`'s database, after a whole run with `--record`, `so_hold_record`, had written its first record of figures) | 6 of 6 on `release_6`'s database, and the hold run fails on the grade's netlist as it should |
+| Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks (`release_8`; also `so_rce_release` at 68beb0b) | 4 of 4 (`release_8`) |
+| Kit-update ECO | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`) | 7 of 7 (`release_8`) |
+| 900 MHz grade | `release_8`: SIGNOFF FAIL on `clocks` alone, four clock pins above 60 ps at TT (worst 203.3 ps), on the grade's flow database; the clock-sink ECO brought the worst to 48.7 ps by the flow's own report at TT (`clock_eco_1`); no sign-off of the ECO database has ended | 5 of 5 on the flow database (`release_8`) |
+| Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`; also `so_hold_release` at 2858672) | 6 of 6 (`release_8`), and the hold run fails on the grade's netlist as it should |
 
 Earlier releases, each closed by one `make signoff` in a fresh clone with an
 empty `build/` (`release_4` signed off the grade with the hold and matched
@@ -67,29 +71,36 @@ three databases from the RTL as it stands.
 ## Targets and results
 
 Figures are sign-off's unless marked "flow" or "own check", and each names
-its run: `release_6` (make signoff at 40adcc0), `so_rce_release` (release 1.0 with `--release` at 68beb0b), `so_hold_record`
-(a whole run with `--record` on `release_6`'s database of the grade with the
-hold), `so_eco_record` and `so_grade_record` (sign-off's size, placement, routing,
-timing and power checks with `--record` on `release_6`'s ECO and grade),
-`so_grade_checks` (every check of the grade but the constraint audits),
-`so_hold_release` (the grade with the hold with `--release`) and the timing
-runs `so_eco_slack`, `so_900_slack` and `so_hold_slack`, all described in
-[runs/](runs/) and listed in `runs/runs.csv`.
+its run: `release_8` (make signoff at a16ea7d on `release_6`'s databases,
+which passed release 1.0, the ECO and the grade with the hold),
+`clock_eco_1` (the grade's clock-sink ECO at 67f2e05), `release_6` (make
+signoff at 40adcc0), `so_rce_release` (release 1.0 with `--release` at
+68beb0b), `so_hold_record` (a whole run with `--record` on `release_6`'s
+database of the grade with the hold), `so_eco_record` and `so_grade_record`
+(sign-off's size, placement, routing, timing and power checks with
+`--record` on `release_6`'s ECO and grade), `so_grade_checks` (every check of
+the grade's flow database but the constraint audits), `so_hold_release` (the
+grade with the hold with `--release`) and the timing runs `so_eco_slack`,
+`so_900_slack` and `so_hold_slack`, all described in [runs/](runs/) and
+listed in `runs/runs.csv`. Release 1.0's figures are `release_8`'s, the
+same as `release_6`'s and `so_rce_release`'s. The grade's figures are of its flow database,
+before the clock-sink ECO, which moved two registers' clock pins and added
+one clock buffer.
 
 | Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
-| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `so_eco_slack`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick; `so_hold_release`) |
+| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `release_8`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick; `release_8`) |
 | Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +15.0 ps at FF | +15.1 ps at FF |
 | Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
-| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | passed (`release_6`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | VDD 1.010%, VSS 1.385% (`so_hold_release`) |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_6`) | pass, the same (`so_grade_checks`) | pass, the same (`so_hold_release`) |
+| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | VDD 1.060%, VSS 1.362% (`release_8`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | VDD 1.010%, VSS 1.385% (`release_8`) |
+| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_8`) | pass, the same (`so_grade_checks`) | pass, the same (`release_8`) |
 | Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, spare flops in them (own check) |
 | SLVT share | at most 32% of cells | 5.9% (own check) | 6.3% (own check) | 16.4% (own check) | 16.3% (own check) |
-| Power on the workload, TT | | 56.4 mW | 57.0 mW (`so_eco_record`) | 63.4 mW (`so_grade_checks`) | 64.1 mW (`so_hold_release`) |
+| Power on the workload, TT | | 56.4 mW | 57.0 mW (`release_8`) | 63.4 mW (`so_grade_checks`) | 64.1 mW (`release_8`) |
 | Banned instances of the kit update | none after the update | 2,364, built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 5,215 of 76,678 (6.80%), none moved (own check) | | |
-| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_6`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `so_hold_release`) |
+| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_8`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `release_8`) |
 | Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`, `so_rce_release`) | the same RTL | 999 and 1,000 at 1.111 ns (`so_grade_checks`) | 999 and 1,000 at 1.111 ns, hold clear |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix except behind a full write buffer (a few descriptors in 10,000) | the same RTL | the same RTL | the same RTL there |
 | Cells | about 50,000 at synthesis | 55,471 at synthesis, 76,678 placed (own check) | 79,524 placed | 57,144 at synthesis, 80,222 placed | 56,743 at synthesis, 82,264 placed |
@@ -118,7 +129,11 @@ interface page's Grants rule gives it, in every database
 ([runs/grant_room.rst](runs/grant_room.rst)), with the locked testbench's
 step on credit edges far from B and C passing; every database laid out again
 on release 1.0's die; the grade with the grant hold laid out from its RTL;
-`make signoff` signing off every database it builds again; eight statements
+`make signoff` signing off every database it builds again, with no two
+sign-offs started within 15 minutes of each other, and four jobs each, so
+that two fit in memory; the grade's clock pins brought under sign-off's
+60 ps at TT by a clock-sink ECO on its routed database
+([runs/release_8.rst](runs/release_8.rst)); eight statements
 of the plan and the interface page corrected or completed; the three findings,
 each with its row in [doc/design_review.rst](doc/design_review.rst).
 
@@ -138,16 +153,20 @@ database.
 Open, or known weaknesses:
 
 - No `make signoff` has passed for all four databases since the room change.
-  One takes about five hours on this machine instance: each lane runs a grade
-  database (111 minutes for the grade with the hold) and one of the release
-  family (123 minutes for release 1.0, about 155 for the ECO), most of each
-  run in the constraint audits, which go through every port twice on one
-  core, after up to 50 minutes of builds. The room change moved the figures
-  that sign-off holds to `runs/signoff.csv`, and a record can only be written
-  by a run without `--release`, so those runs came first, and a whole release
-  run no longer fitted in the session. Two whole sign-offs at a time are all
-  that the 47 GB hold: a third, started beside two, was killed by the kernel
-  twice ([runs/release_6.rst](runs/release_6.rst)).
+  In `release_8` the grade failed its clocks check; the other three passed
+  with `--release`, and the grade's database has changed since. One takes
+  about five hours on this machine instance: each lane runs a grade database
+  and one of the release family (100 to 121 minutes each in `release_8`), most
+  of each run in the constraint audits, which go through every port twice on
+  one core. Two whole sign-offs at a time are all that the 47 GB hold: a
+  third, started beside two, was killed by the kernel twice
+  ([runs/release_6.rst](runs/release_6.rst)), and so was one of two started
+  in the same minute ([runs/release_8.rst](runs/release_8.rst)).
+- The grade's clock-sink ECO mends the tree that the tree builder made; the
+  builder's clustering, which hung registers on leaf buffers of their gated
+  clock 38 to 45 um away, is not changed, so a new layout of any database can
+  meet the same fault. Release 1.0's and the hold's trees have registers as
+  far from their leaf buffers, and sign-off passed their clock pins.
 - The kit-update ECO's worst setup path, `dp_rst_n` into its synchronizer,
   keeps 0.2 ps at sign-off. Release 1.0's shift constraints time the reset
   pins as data inputs with a 0 ps hold budget, so four hold buffers sit on
@@ -194,12 +213,12 @@ project; `.ci/run` checks that each tool is there.
 | `make eco-views` | The same views of the ECO database in `build/flow/eco/views/`, its SPEF at the raised RC |
 | `make own-checks` | Scan flush through every chain, four-state reset run, SLVT share, full scan and clock gating, on the final netlist |
 | `make check-eco-banned check-eco-changes check-eco-frozen` | The ECO's own targets: no banned instance, at most 15% of standard cells changed, floorplan, macros, pins and supply wires unchanged |
-| `make final GRADE=900`, `make views GRADE=900` | The 900 MHz grade and its views, in `build/flow_900/`; `make design GRADE=900` writes the design description that its sign-off reads |
+| `make final GRADE=900`, `make clock-eco GRADE=900`, `make clock-eco-views GRADE=900` | The 900 MHz grade's flow in `build/flow_900/`, then its clock-sink ECO, whose database in `build/flow_900/clock_eco/final/` is the grade's, and its views; the clock-pin slew at TT before and after the ECO is in `select/slew.txt` and `check/slew.txt` there, and `make test-check-clock-slew GRADE=900` sees the second report fail on the database before the ECO; `make design GRADE=900` writes the design description that its sign-off reads |
 | `make grade-gap GRADE=900` | Release 1.0's database and its ECO timed at the grade's constraints, by path group and unit, with the worst paths |
 | `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
 | `make final GRADE=900 VARIANT=hold`, `make views GRADE=900 VARIANT=hold` | The grade with the grant hold and its views, in `build/flow_900_hold/`; `make hold-source` applies `eco/grant_hold.patch` to a copy of the RTL, model and bench in `build/grant_hold/` with the design description that its sign-off reads |
 | `make check-grant-hold` | The hold's bench run on a routed netlist (`CHECK_NETLIST`); `make test-check-grant-hold GRADE=900` sees it fail on the grade's netlist, which lacks the hold |
-| `make signoff` | Everything above from a clean checkout, and each database signed off with `signoff run --release` and its own checks as soon as it is built, in two lanes that each run one grade database and one of the release family (times in `build/release_*.log`, logs in `build/signoff_*.log`); about five hours for all four on this instance (`release_6`) |
+| `make signoff` | Everything above from a clean checkout, and each database signed off with `signoff run --release` and its own checks as soon as it is built, in two lanes that each run one grade database and one of the release family, no two started within 15 minutes (`flow/signoff_lane.sh`), four jobs each (times in `build/release_*.log`, logs in `build/signoff_*.log`); about five hours for all four on this instance (`release_6`, `release_8`) |
 | `make test-check-views-diff` | The views comparison (`flow/views_diff.py`: abstract, timing models, pass-through pin order, SDCs) seen failing on bad copies of this build's views |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
 | `make doc-image` | The README's floorplan picture and the routed picture |
