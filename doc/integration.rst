@@ -508,9 +508,8 @@ What differs from release 1.0's databases:
 - The netlist is synthesized afresh, so cell and net names differ from release
   1.0's. Register names are the RTL's in all three databases.
 
-The grade's clocks have not been reported by sign-off since the grant
-scheduler's room change, which laid it out again. Its other figures (runs
-``so_900_slack`` and ``so_grade_checks``), beside release 1.0's ECO database:
+The grade's figures (run ``so_grade_release``, on the ECO's database), beside
+release 1.0's ECO database (run ``release_8``):
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +521,7 @@ scheduler's room change, which laid it out again. Its other figures (runs
      - +19.5 ps (``gnt_ready`` into its skid buffer)
      - +0.2 ps (``dp_rst_n`` into its synchronizer)
    * - Hold, worst at FF
-     - +15.0 ps
+     - +10.1 ps
      - +10.8 ps
    * - Worst slew, of 320 ps
      - 298.9 ps
@@ -532,9 +531,9 @@ scheduler's room change, which laid it out again. Its other figures (runs
      - 57.0 mW
    * - Static drop, VDD and VSS
      - 1.011 % and 1.647 %
-     - passed
+     - 1.060 % and 1.362 %
    * - Standard cells (own check), SLVT share
-     - 80,222, 16.4 %
+     - 80,223, 16.4 %
      - 79,524, 6.3 %
 
 The port budgets are release 1.0's in time (500 ps outside the block on the

@@ -182,5 +182,27 @@ The grade's sign-off on the ECO database
 ``make signoff-grade_900``, the recipe that ``make signoff`` runs for the
 grade, at 67f2e05 in the same clone (run ``so_grade_release``: ``--release``,
 four jobs, then the grade's own checks on the ECO's netlist), was queued
-behind the hold in lane 2 with flow/signoff_lane.sh and started at 03:04:30.
-It had not ended at the commit that added this record.
+behind the hold in lane 2 with flow/signoff_lane.sh and ran from 03:04:30 to
+05:17:19 on 26 December, own checks included, with a CI run beside it from
+03:28 to 03:39 and, near its end, the same own checks run once more into
+another folder (5 of 5, the same figures). It ended so:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 7906 s
+   PASS  clocks       16 of 16 items passed, 7908 s
+   PASS  constrained  19 of 19 items passed, 7908 s
+   PASS  sdc          21 of 21 items passed, 7910 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clock pins' worst slew at TT is now 48.0 ps, against 60. Setup is
++19.5 ps (``gnt_ready`` into its skid buffer, as before the ECO) and hold
++10.1 ps at FF, 4.9 ps less than before: its worst path is a scan hop from
+``stored_data[29]`` of bank 2's write buffer, entry 0, whose leaf lost the
+38 um branch and so clocks its registers earlier, to entry 1. Power is 63.4
+mW, the drop 1.011 % on VDD and 1.647 % on VSS. The grade's own checks
+passed 5 of 5 on the ECO's netlist (SLVT 16.4 % of 80,223 cells).
+
+Not run: one ``make signoff`` that passes all four databases at one commit,
+ATPG, and DRC with a real SRAM layout.

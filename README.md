@@ -29,23 +29,24 @@ grant hold patched in:
 | 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900`, then a clock-sink ECO on the routed database, `make clock-eco GRADE=900` | `build/flow_900/clock_eco/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 | Grade with the grant hold | the grade's flow on the RTL with `CTRL.GRANT_HOLD` patched in (`eco/grant_hold.patch`), `make final GRADE=900 VARIANT=hold` | `build/flow_900_hold/final/` | `signoff/rce_900_hold.toml`, `[frozen]` as the grade |
 
-**Not signed off at this commit.** The grant scheduler's room now follows
-the interface page's Grants rule in every database
-([runs/grant_room.rst](runs/grant_room.rst)), so all four databases were
-laid out again. Run `release_8` ([runs/release_8.rst](runs/release_8.rst)),
+**Each database has passed sign-off with `--release` on its present layout,
+but no single `make signoff` has passed all four at one commit.** The grant
+scheduler's room now follows the interface page's Grants rule in every
+database ([runs/grant_room.rst](runs/grant_room.rst)), so all four databases
+were laid out again. Run `release_8` ([runs/release_8.rst](runs/release_8.rst)),
 a `make signoff` at a16ea7d on the databases that `release_6` had built in a
 fresh clone of 40adcc0 ([runs/release_6.rst](runs/release_6.rst)), signed off
 three of them with `--release`; the grade failed its clocks check, and its
-database is now the grade's flow followed by a clock-sink ECO, whose
-`--release` sign-off (`so_grade_release`) had not ended at this commit. No
-`make signoff` has passed for all four since the room change
-(`signoff/pending`). Each database stands as follows:
+database is now the grade's flow followed by a clock-sink ECO, which passed
+with `--release` in `so_grade_release`, the grade's part of `make signoff` run
+alone at 67f2e05. `signoff/pending` lists the release run of all four that
+is still to come. Each database stands as follows:
 
 | Database | Sign-off since the room change | Own checks |
 |---|---|---|
 | Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks (`release_8`; also `so_rce_release` at 68beb0b) | 4 of 4 (`release_8`) |
 | Kit-update ECO | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`) | 7 of 7 (`release_8`) |
-| 900 MHz grade | `release_8`: SIGNOFF FAIL on `clocks` alone, four clock pins above 60 ps at TT (worst 203.3 ps), on the grade's flow database; the clock-sink ECO brought the worst to 48.7 ps by the flow's own report at TT (`clock_eco_1`); no sign-off of the ECO database has ended | 5 of 5 on the flow database (`release_8`) |
+| 900 MHz grade | **SIGNOFF PASS** with `--release`, 30 checks, on the clock-sink ECO's database (`so_grade_release` at 67f2e05); before the ECO, `release_8` failed on `clocks` alone, four clock pins above 60 ps at TT (worst 203.3 ps) | 5 of 5 (`so_grade_release`) |
 | Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`; also `so_hold_release` at 2858672) | 6 of 6 (`release_8`), and the hold run fails on the grade's netlist as it should |
 
 Earlier releases, each closed by one `make signoff` in a fresh clone with an
@@ -81,29 +82,28 @@ database of the grade with the hold), `so_eco_record` and `so_grade_record`
 `--record` on `release_6`'s ECO and grade), `so_grade_checks` (every check of
 the grade's flow database but the constraint audits), `so_hold_release` (the
 grade with the hold with `--release`) and the timing runs `so_eco_slack`,
-`so_900_slack` and `so_hold_slack`, all described in [runs/](runs/) and
-listed in `runs/runs.csv`. Release 1.0's figures are `release_8`'s, the
-same as `release_6`'s and `so_rce_release`'s. The grade's figures are of its flow database,
-before the clock-sink ECO, which moved two registers' clock pins and added
-one clock buffer.
+`so_900_slack` and `so_hold_slack` (on the grade's flow database), all described in [runs/](runs/) and
+listed in `runs/runs.csv`, and `so_grade_release` (the grade's database after
+the clock-sink ECO with `--release` at 67f2e05). Release 1.0's figures are
+`release_8`'s, the same as `release_6`'s and `so_rce_release`'s.
 
 | Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
-| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `release_8`) | +19.5 ps (gnt_ready into its skid buffer; `so_900_slack`) | +31.6 ps (one entry's room into another's through the pick; `release_8`) |
-| Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +15.0 ps at FF | +15.1 ps at FF |
-| Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
-| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | VDD 1.060%, VSS 1.362% (`release_8`) | VDD 1.011%, VSS 1.647% (`so_grade_checks`) | VDD 1.010%, VSS 1.385% (`release_8`) |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_8`) | pass, the same (`so_grade_checks`) | pass, the same (`release_8`) |
+| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `release_8`) | +19.5 ps (gnt_ready into its skid buffer; `so_grade_release`) | +31.6 ps (one entry's room into another's through the pick; `release_8`) |
+| Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +10.1 ps at FF (a scan hop between two write-buffer entries) | +15.1 ps at FF |
+| Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 (`so_grade_release`) | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
+| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | VDD 1.060%, VSS 1.362% (`release_8`) | VDD 1.011%, VSS 1.647% (`so_grade_release`) | VDD 1.010%, VSS 1.385% (`release_8`) |
+| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_8`) | pass, the same (`so_grade_release`) | pass, the same (`release_8`) |
 | Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, spare flops in them (own check) |
 | SLVT share | at most 32% of cells | 5.9% (own check) | 6.3% (own check) | 16.4% (own check) | 16.3% (own check) |
-| Power on the workload, TT | | 56.4 mW | 57.0 mW (`release_8`) | 63.4 mW (`so_grade_checks`) | 64.1 mW (`release_8`) |
+| Power on the workload, TT | | 56.4 mW | 57.0 mW (`release_8`) | 63.4 mW (`so_grade_release`) | 64.1 mW (`release_8`) |
 | Banned instances of the kit update | none after the update | 2,364, built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 5,215 of 76,678 (6.80%), none moved (own check) | | |
-| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_8`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_checks`) | ports, pins, order, outline unchanged (frozen, `release_8`) |
-| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`, `so_rce_release`) | the same RTL | 999 and 1,000 at 1.111 ns (`so_grade_checks`) | 999 and 1,000 at 1.111 ns, hold clear |
+| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_8`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_release`) | ports, pins, order, outline unchanged (frozen, `release_8`) |
+| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`, `so_rce_release`) | the same RTL | 999 and 1,000 at 1.111 ns (`so_grade_release`) | 999 and 1,000 at 1.111 ns, hold clear |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix except behind a full write buffer (a few descriptors in 10,000) | the same RTL | the same RTL | the same RTL there |
-| Cells | about 50,000 at synthesis | 55,471 at synthesis, 76,678 placed (own check) | 79,524 placed | 57,144 at synthesis, 80,222 placed | 56,743 at synthesis, 82,264 placed |
+| Cells | about 50,000 at synthesis | 55,471 at synthesis, 76,678 placed (own check) | 79,524 placed | 57,144 at synthesis, 80,223 placed (own check) | 56,743 at synthesis, 82,264 placed |
 | Spare cells | | none | none | 12 groups, 168 cells | 12 groups, 168 cells, all unused |
 | Die | 1.5:1, at most 37,600 um2 | 237.33 x 158.22 um (37,550 um2), 53.96% at the start | unchanged | unchanged | unchanged |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | as specified | as specified | as specified |
@@ -153,8 +153,9 @@ database.
 Open, or known weaknesses:
 
 - No `make signoff` has passed for all four databases since the room change.
-  In `release_8` the grade failed its clocks check; the other three passed
-  with `--release`, and the grade's database has changed since. One takes
+  In `release_8` the grade failed its clocks check and the other three passed
+  with `--release`; the grade's clock-sink ECO database passed in
+  `so_grade_release`, a run of the grade's part alone. One takes
   about five hours on this machine instance: each lane runs a grade database
   and one of the release family (100 to 121 minutes each in `release_8`), most
   of each run in the constraint audits, which go through every port twice on
@@ -187,7 +188,7 @@ Open, or known weaknesses:
 - Two mutants of the scheduler's copy of the hold (not reset, reset to 1)
   survive; they differ from the design only in a cycle in which no pick can
   happen (argued in runs/grant_hold_me1.rst).
-- The grade's VSS drop (1.647%, `so_grade_checks`) is higher than the plan's
+- The grade's VSS drop (1.647%, `so_grade_release`) is higher than the plan's
   estimate of about 1.41%. Its worst point is again the east end of the west
   strip, where the grid's third VSS strap got no rail stacks
   ([runs/vss_drop.rst](runs/vss_drop.rst), on the layout of release 1.2).
