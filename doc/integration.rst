@@ -16,9 +16,9 @@ one that ``make final`` builds and that sign-off signed off. The ECO database
 is the release database after the late kit update, closed by ECO (``make
 eco``) and signed off again at the raised wire capacitance. The 900 MHz grade
 is a new database of the same RTL with ``core_clk`` at 1.111 ns, built on the
-updated kit and re-closed by a clock-sink ECO (see The 900 MHz grade). The grade with the grant hold is the
-grade's flow run on the RTL with ``CTRL.GRANT_HOLD`` added (see The grant
-hold).
+updated kit and re-closed by a clock-sink ECO (see The 900 MHz grade). The
+grade with the grant hold is the grade's flow run on the RTL with
+``CTRL.GRANT_HOLD`` added (see The grant hold).
 A chip at 800 MHz takes the ECO database, and one at 900 MHz the grade with
 the grant hold, in the same place. The README names
 the run and commit behind each figure, and runs/ holds the records.
@@ -29,10 +29,10 @@ Views
 ``make views`` collects the hand-off views of the release database in
 ``build/flow/views/``, ``make eco-views`` those of the ECO database in
 ``build/flow/eco/views/``, ``make clock-eco-views GRADE=900`` those of the
-grade in ``build/flow_900/clock_eco/views/``, and ``make views GRADE=900 VARIANT=hold`` those of
-the grade with the grant hold in ``build/flow_900_hold/views/``. Each writes
-the abstract, the parasitics and the
-timing models from the final database, and copy the netlist, the GDS, the
+grade in ``build/flow_900/clock_eco/views/``, and ``make views GRADE=900
+VARIANT=hold`` those of the grade with the grant hold in
+``build/flow_900_hold/views/``. Each writes the abstract, the parasitics and
+the timing models from the final database, and copy the netlist, the GDS, the
 constraints and the pass-through pin order beside them. Each fails when a
 file is missing or empty, or when a fresh OpenROAD session cannot read the
 abstract, the models and the SPEF back against the netlist. Nothing built is

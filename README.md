@@ -74,18 +74,19 @@ three databases from the RTL as it stands.
 Figures are sign-off's unless marked "flow" or "own check", and each names
 its run: `release_8` (make signoff at a16ea7d on `release_6`'s databases,
 which passed release 1.0, the ECO and the grade with the hold),
-`clock_eco_1` (the grade's clock-sink ECO at 67f2e05), `release_6` (make
-signoff at 40adcc0), `so_rce_release` (release 1.0 with `--release` at
-68beb0b), `so_hold_record` (a whole run with `--record` on `release_6`'s
-database of the grade with the hold), `so_eco_record` and `so_grade_record`
-(sign-off's size, placement, routing, timing and power checks with
-`--record` on `release_6`'s ECO and grade), `so_grade_checks` (every check of
-the grade's flow database but the constraint audits), `so_hold_release` (the
-grade with the hold with `--release`) and the timing runs `so_eco_slack`,
-`so_900_slack` and `so_hold_slack` (on the grade's flow database), all described in [runs/](runs/) and
-listed in `runs/runs.csv`, and `so_grade_release` (the grade's database after
-the clock-sink ECO with `--release` at 67f2e05). Release 1.0's figures are
-`release_8`'s, the same as `release_6`'s and `so_rce_release`'s.
+`so_grade_release` (the grade's database after the clock-sink ECO, with
+`--release` at 67f2e05), `clock_eco_1` (the grade's clock-sink ECO at
+67f2e05), `release_6` (make signoff at 40adcc0), `so_rce_release` (release
+1.0 with `--release` at 68beb0b), `so_hold_record` (a whole run with
+`--record` on `release_6`'s database of the grade with the hold),
+`so_eco_record` and `so_grade_record` (sign-off's size, placement, routing,
+timing and power checks with `--record` on `release_6`'s ECO and grade),
+`so_grade_checks` (every check of the grade's flow database but the
+constraint audits), `so_hold_release` (the grade with the hold with
+`--release`) and the timing runs `so_eco_slack`, `so_900_slack` (on the
+grade's flow database) and `so_hold_slack`, all described in [runs/](runs/)
+and listed in `runs/runs.csv`. Release 1.0's figures are `release_8`'s, the
+same as `release_6`'s and `so_rce_release`'s.
 
 | Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC) |
 |---|---|---|---|---|---|
