@@ -613,5 +613,5 @@ A reading of release 1.2 at 1bbaa20 found the faults below.
        builder's clustering itself is not changed, so a new layout can
        meet the same fault, and the ECO's report at TT shows it.
      - ``make test-check-clock-slew GRADE=900`` (fails on the database
-       before the ECO); runs ``release_8``, ``clock_eco_1`` and
-       ``so_grade_release``
+       before the ECO); runs ``release_8``, ``clock_eco_1``,
+       ``so_grade_release`` and ``release_9``

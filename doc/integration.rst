@@ -508,8 +508,8 @@ What differs from release 1.0's databases:
 - The netlist is synthesized afresh, so cell and net names differ from release
   1.0's. Register names are the RTL's in all three databases.
 
-The grade's figures (run ``so_grade_release``, on the ECO's database), beside
-release 1.0's ECO database (run ``release_8``):
+The grade's figures on the ECO's database, beside release 1.0's ECO
+database, both from run ``release_9``:
 
 .. list-table::
    :header-rows: 1

@@ -824,8 +824,9 @@ The sign-off of one database cannot end before its constraint audits, two
 single-threaded sessions that start only when its timing sessions end and go
 through every port twice. In run release_6, release 1.0's sign-off took 123
 minutes, 100 of them in the audits, and a whole run of the grade with the hold
-took 111 minutes (so_hold_record), so a run of all four takes about five
-hours, with up to 50 minutes of builds before the second lane starts
-(runs/release_6.rst). A change that moves the figures in runs/signoff.csv
+took 111 minutes (so_hold_record). In release_9, at 0be12e1 with every
+database already built, the four took 90 to 125 minutes each and 3 hours 51
+minutes in all (runs/release_9.rst); from an empty build folder the builds
+add up to 50 minutes before the second lane starts (runs/release_6.rst). A change that moves the figures in runs/signoff.csv
 needs a run with ``--record`` for each database it touches before the release
 run, because a release run compares them and cannot write them.

@@ -59,3 +59,7 @@ release_8/rce_900,40adcc0 RTL,grade sign-off FAIL --release on clocks alone (fou
 release_8/rce_900_hold,patched copy,grant hold sign-off PASS --release (make signoff at a16ea7d; four jobs from 1f94871),82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,1.010,1.385,0,16.3,release_8.rst
 clock_eco_1,40adcc0 RTL,grade clock-sink ECO at 67f2e05 (two sinks moved and one leaf buffer added; flow timing; worst clock pin 48.7 ps at TT),80223,12490,,237.330 x 158.220,,1.6 (flow),,,,11.2 (flow),,0,,,0,,release_8.rst
 so_grade_release,40adcc0 RTL,grade sign-off PASS --release on the clock-sink ECO database (make signoff-grade_900 at 67f2e05),80223,12490,11344,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,10.1,,0,1.011,1.647,0,16.4,release_8.rst
+release_9/rce,40adcc0 RTL,release 1.0 sign-off PASS --release (make signoff at 0be12e1 on built databases; all four passed),76678,12466,10975,237.330 x 158.220,53.96,8.7 (worst of all groups),0.0,,,11.5,,0,1.024,1.316,3.08,5.9,release_9.rst
+release_9/rce_eco,40adcc0 RTL,ECO sign-off PASS --release (make signoff at 0be12e1),79524,12466,11174,237.330 x 158.220,,0.2 (worst of all groups),0.0,,,10.8,,0,1.060,1.362,0,6.3,release_9.rst
+release_9/rce_900,40adcc0 RTL,grade sign-off PASS --release on the clock-sink ECO database (make signoff at 0be12e1),80223,12490,11344,237.330 x 158.220,,19.5 (worst of all groups),0.0,,,10.1,,0,1.011,1.647,0,16.4,release_9.rst
+release_9/rce_900_hold,patched copy,grant hold sign-off PASS --release (make signoff at 0be12e1),82264,12492,11598,237.330 x 158.220,,31.6 (worst of all groups),0.0,,,15.1,,0,1.010,1.385,0,16.3,release_9.rst

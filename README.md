@@ -29,80 +29,73 @@ grant hold patched in:
 | 900 MHz grade | `core_clk` at 1.111 ns on the updated kit, same die, pins, pin order and bump plan, `make final GRADE=900`, then a clock-sink ECO on the routed database, `make clock-eco GRADE=900` | `build/flow_900/clock_eco/final/` | `signoff/rce_900.toml`, `[frozen]` ports, pins, pin order and outline to release 1.0 |
 | Grade with the grant hold | the grade's flow on the RTL with `CTRL.GRANT_HOLD` patched in (`eco/grant_hold.patch`), `make final GRADE=900 VARIANT=hold` | `build/flow_900_hold/final/` | `signoff/rce_900_hold.toml`, `[frozen]` as the grade |
 
-**Each database has passed sign-off with `--release` on its present layout,
-but no single `make signoff` has passed all four at one commit.** The grant
-scheduler's room now follows the interface page's Grants rule in every
-database ([runs/grant_room.rst](runs/grant_room.rst)), so all four databases
-were laid out again. Run `release_8` ([runs/release_8.rst](runs/release_8.rst)),
-a `make signoff` at a16ea7d on the databases that `release_6` had built in a
-fresh clone of 40adcc0 ([runs/release_6.rst](runs/release_6.rst)), signed off
-three of them with `--release`; the grade failed its clocks check, and its
-database is now the grade's flow followed by a clock-sink ECO, which passed
-with `--release` in `so_grade_release`, the grade's part of `make signoff` run
-alone at 67f2e05. `signoff/pending` lists the release run of all four that
-is still to come. Each database stands as follows:
+**All four databases passed sign-off with `--release` and their own checks
+in one `make signoff`**, run `release_9` at 0be12e1
+([runs/release_9.rst](runs/release_9.rst)). The grant scheduler's room
+follows the interface page's Grants rule in every database
+([runs/grant_room.rst](runs/grant_room.rst)), so all four were laid out
+again: `release_6` ([runs/release_6.rst](runs/release_6.rst)) built release
+1.0, the ECO, the grade's flow and the grade with the hold from an empty
+`build/` in a fresh clone of 40adcc0, and the grade's clock-sink ECO, which
+brought the clock pins that failed the grade in `release_8`
+([runs/release_8.rst](runs/release_8.rst)) under sign-off's 60 ps at TT, was
+built on the grade's routed database at 67f2e05. No layout stage's inputs
+changed after those commits, so `release_9` found every database built and
+signed off all four:
 
-| Database | Sign-off since the room change | Own checks |
+| Database | Release sign-off (`release_9`) | Own checks (`release_9`) |
 |---|---|---|
-| Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks (`release_8`; also `so_rce_release` at 68beb0b) | 4 of 4 (`release_8`) |
-| Kit-update ECO | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`) | 7 of 7 (`release_8`) |
-| 900 MHz grade | **SIGNOFF PASS** with `--release`, 30 checks, on the clock-sink ECO's database (`so_grade_release` at 67f2e05); before the ECO, `release_8` failed on `clocks` alone, four clock pins above 60 ps at TT (worst 203.3 ps) | 5 of 5 (`so_grade_release`) |
-| Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks (`release_8`; also `so_hold_release` at 2858672) | 6 of 6 (`release_8`), and the hold run fails on the grade's netlist as it should |
+| Release 1.0 | **SIGNOFF PASS** with `--release`, 29 checks | 4 of 4 |
+| Kit-update ECO | **SIGNOFF PASS** with `--release`, 30 checks | 7 of 7 |
+| 900 MHz grade | **SIGNOFF PASS** with `--release`, 30 checks, on the clock-sink ECO's database | 5 of 5 |
+| Grade with the grant hold | **SIGNOFF PASS** with `--release`, 30 checks | 6 of 6, and the hold run fails on the grade's netlist as it should |
 
-Earlier releases, each closed by one `make signoff` in a fresh clone with an
-empty `build/` (`release_4` signed off the grade with the hold and matched
-the other three to their records of `release_3`), differ from the present
-databases in the grant scheduler's room, and release 1.2's grant hold was a change in the metal
-layers of the grade (eco/grant_hold_me1.txt, flow/me1.tcl and flow/me1.mk,
-which run at commit 2354dde):
+Releases 1.0 to 1.2.1 were each closed by one `make signoff` in a fresh
+clone with an empty `build/` (`release_4` signed off the grade with the hold
+and matched the other three to their records of `release_3`). They differ
+from the present databases in the grant scheduler's room, and release 1.2's
+grant hold was a change in the metal layers of the grade
+(eco/grant_hold_me1.txt, flow/me1.tcl and flow/me1.mk, which run at commit
+2354dde):
 
 | Release | Commit | Release run | What it added |
 |---|---|---|---|
+| 1.3 | 0be12e1 | `release_9` ([record](runs/release_9.rst)) | the grant scheduler's room as the Grants rule gives it, in every database laid out again; the grade's clock-sink ECO; `make signoff` signing off every database |
 | 1.2.1 | 5847422 | `release_4` ([record](runs/release_4.rst)) | the idle rule of an entry that owes a size-0 grant |
 | 1.2 | 4dd6158 | `release_3` ([record](runs/release_3.rst)) | the grade with the grant hold |
 | 1.1 | 10f4d31 | `release_2` ([record](runs/release_2.rst)) | the 900 MHz grade |
 | 1.0 | d8bad51 | `release_1` ([record](runs/release_1.rst), at e3a5122) | release 1.0 and its kit-update ECO |
 
-`signoff/pending` lists what is not signed off, and `tb/pending` is absent: no
-bench test fails. `rce` is the only level and is flat, so its own timing is flat
+`signoff/pending` and `tb/pending` are absent: nothing is left unsigned and
+no bench test fails. `rce` is the only level and is flat, so its own timing is flat
 timing. The grant hold is a patch on a copy
 ([eco/grant_hold.patch](eco/grant_hold.patch)), so make builds the first
 three databases from the RTL as it stands.
 
 ## Targets and results
 
-Figures are sign-off's unless marked "flow" or "own check", and each names
-its run: `release_8` (make signoff at a16ea7d on `release_6`'s databases,
-which passed release 1.0, the ECO and the grade with the hold),
-`so_grade_release` (the grade's database after the clock-sink ECO, with
-`--release` at 67f2e05), `clock_eco_1` (the grade's clock-sink ECO at
-67f2e05), `release_6` (make signoff at 40adcc0), `so_rce_release` (release
-1.0 with `--release` at 68beb0b), `so_hold_record` (a whole run with
-`--record` on `release_6`'s database of the grade with the hold),
-`so_eco_record` and `so_grade_record` (sign-off's size, placement, routing,
-timing and power checks with `--record` on `release_6`'s ECO and grade),
-`so_grade_checks` (every check of the grade's flow database but the
-constraint audits), `so_hold_release` (the grade with the hold with
-`--release`) and the timing runs `so_eco_slack`, `so_900_slack` (on the
-grade's flow database) and `so_hold_slack`, all described in [runs/](runs/)
-and listed in `runs/runs.csv`. Release 1.0's figures are `release_8`'s, the
-same as `release_6`'s and `so_rce_release`'s.
+Figures are sign-off's unless marked "flow" or "own check", and all are
+from run `release_9` ([runs/release_9.rst](runs/release_9.rst)), the
+`make signoff` at 0be12e1 that signed off the four databases, unless the
+cell names another run. The others are described in [runs/](runs/) and
+listed in `runs/runs.csv`; every sign-off figure that `release_9` gives is
+the same as in `release_8` and `so_grade_release`.
 
 | Target | Specification | Release 1.0 | Kit-update ECO (raised RC) | 900 MHz grade (raised RC) | Grade with the grant hold (raised RC) |
 |---|---|---|---|---|---|
 | Clock periods | core_clk 1.25 ns (grade 1.111 ns), dp_clk 1.00 ns, 30 ps uncertainty, 5% OCV | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
-| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path; `release_8`) | +19.5 ps (gnt_ready into its skid buffer; `so_grade_release`) | +31.6 ps (one entry's room into another's through the pick; `release_8`) |
+| Setup, SS, both modes | met | +8.7 ps (dp_rst_n into its synchronizer) | +0.2 ps (the same path) | +19.5 ps (gnt_ready into its skid buffer) | +31.6 ps (one entry's room into another's through the pick) |
 | Hold, SS and FF, both modes | met | +11.5 ps at FF | +10.8 ps at FF | +10.1 ps at FF (a scan hop between two write-buffer entries) | +15.1 ps at FF |
-| Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.3 fF of 23.0 | worst slew 303.1 ps of 320, load 9.5 fF of 23.0 | worst slew 298.9 ps of 320, load 11.7 fF of 23.0 (`so_grade_release`) | worst slew 318.4 ps of 320, every load within its pin's limit (`so_hold_slack`) |
-| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | VDD 1.060%, VSS 1.362% (`release_8`) | VDD 1.011%, VSS 1.647% (`so_grade_release`) | VDD 1.010%, VSS 1.385% (`release_8`) |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same (`release_8`) | pass, the same (`so_grade_release`) | pass, the same (`release_8`) |
+| Slew and load | Liberty limits | worst slew 307.1 ps of 320, load 9.8 fF of 23.0 (FF) | worst slew 303.1 ps of 320, load 10.0 fF of 23.0 (FF) | worst slew 298.9 ps of 320, load 13.4 fF of 23.0 (FF) | worst slew 318.4 ps of 320, load 31.2 fF of 46.1, that pin's limit |
+| Static IR drop per rail | 2.5% | VDD 1.024%, VSS 1.316% | VDD 1.060%, VSS 1.362% | VDD 1.011%, VSS 1.647% | VDD 1.010%, VSS 1.385% |
+| DRC and LVS | no error class beyond a stock block's | pass, SRAM drawn as an abstract (below) | pass, the same | pass, the same | pass, the same |
 | Scan shift | 100 MHz, full scan | 18 chains flush (own check) | 18 chains flush (own check) | 18 chains flush, spare flops in them (own check) | 18 chains flush, spare flops in them (own check) |
 | SLVT share | at most 32% of cells | 5.9% (own check) | 6.3% (own check) | 16.4% (own check) | 16.3% (own check) |
-| Power on the workload, TT | | 56.4 mW | 57.0 mW (`release_8`) | 63.4 mW (`so_grade_release`) | 64.1 mW (`release_8`) |
+| Power on the workload, TT | | 56.4 mW | 57.0 mW | 63.4 mW | 64.1 mW |
 | Banned instances of the kit update | none after the update | 2,364, built before it | 0 (own check) | 0 (own check) | 0 (own check) |
 | Standard cells changed by the ECO | at most 15% | | 5,215 of 76,678 (6.80%), none moved (own check) | | |
-| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen in `release_8`; own check) | ports, pins, order, outline unchanged (frozen, `so_grade_release`) | ports, pins, order, outline unchanged (frozen, `release_8`) |
-| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`, `so_rce_release`) | the same RTL | 999 and 1,000 at 1.111 ns (`so_grade_release`) | 999 and 1,000 at 1.111 ns, hold clear |
+| Floorplan, pins, pin order | as release 1.0 | | unchanged (frozen; own check) | ports, pins, order, outline unchanged (frozen) | ports, pins, order, outline unchanged (frozen) |
+| Header and grant throughput, uniform mix | 990 per 1,000 cycles | 999 and 1,000 (bench `workload`) | the same RTL | 999 and 1,000 at 1.111 ns | 999 and 1,000 at 1.111 ns, hold clear |
 | Header to acknowledgment | at most 8 cycles | 7 edges (a + 7), a + 9 on the uniform mix except behind a full write buffer (a few descriptors in 10,000) | the same RTL | the same RTL | the same RTL there |
 | Cells | about 50,000 at synthesis | 55,471 at synthesis, 76,678 placed (own check) | 79,524 placed | 57,144 at synthesis, 80,223 placed (own check) | 56,743 at synthesis, 82,264 placed |
 | Spare cells | | none | none | 12 groups, 168 cells | 12 groups, 168 cells, all unused |
@@ -125,7 +118,7 @@ SRAM).
 
 ## What is closed and open
 
-Closed since release 1.2.1: the grant scheduler's room worked out as the
+Closed in release 1.3: the grant scheduler's room worked out as the
 interface page's Grants rule gives it, in every database
 ([runs/grant_room.rst](runs/grant_room.rst)), with the locked testbench's
 step on credit edges far from B and C passing; every database laid out again
@@ -134,7 +127,9 @@ on release 1.0's die; the grade with the grant hold laid out from its RTL;
 sign-offs started within 15 minutes of each other, and four jobs each, so
 that two fit in memory; the grade's clock pins brought under sign-off's
 60 ps at TT by a clock-sink ECO on its routed database
-([runs/release_8.rst](runs/release_8.rst)); eight statements
+([runs/release_8.rst](runs/release_8.rst)); all four databases signed off
+with `--release` and their own checks in one `make signoff`
+([runs/release_9.rst](runs/release_9.rst)); eight statements
 of the plan and the interface page corrected or completed; the three findings,
 each with its row in [doc/design_review.rst](doc/design_review.rst).
 
@@ -153,17 +148,17 @@ database.
 
 Open, or known weaknesses:
 
-- No `make signoff` has passed for all four databases since the room change.
-  In `release_8` the grade failed its clocks check and the other three passed
-  with `--release`; the grade's clock-sink ECO database passed in
-  `so_grade_release`, a run of the grade's part alone. One takes
-  about five hours on this machine instance: each lane runs a grade database
-  and one of the release family (100 to 121 minutes each in `release_8`), most
-  of each run in the constraint audits, which go through every port twice on
-  one core. Two whole sign-offs at a time are all that the 47 GB hold: a
-  third, started beside two, was killed by the kernel twice
+- A `make signoff` of all four databases takes about four hours on this
+  machine instance once they are built (3 hours 51 minutes in `release_9`)
+  and about 50 minutes more from an empty `build/` (`release_6`): each lane
+  runs a grade database and one of the release family (90 to 125 minutes
+  each), most of each run in the constraint audits, which go through every
+  port twice on one core. Two whole sign-offs at a time are all that the
+  47 GB hold: a third, started beside two, was killed by the kernel twice
   ([runs/release_6.rst](runs/release_6.rst)), and so was one of two started
-  in the same minute ([runs/release_8.rst](runs/release_8.rst)).
+  in the same minute ([runs/release_8.rst](runs/release_8.rst)). `release_9`
+  found every database built; no `make signoff` from an empty `build/` has
+  run since the clock-sink ECO was added.
 - The grade's clock-sink ECO mends the tree that the tree builder made; the
   builder's clustering, which hung registers on leaf buffers of their gated
   clock 38 to 45 um away, is not changed, so a new layout of any database can
@@ -189,7 +184,7 @@ Open, or known weaknesses:
 - Two mutants of the scheduler's copy of the hold (not reset, reset to 1)
   survive; they differ from the design only in a cycle in which no pick can
   happen (argued in runs/grant_hold_me1.rst).
-- The grade's VSS drop (1.647%, `so_grade_release`) is higher than the plan's
+- The grade's VSS drop (1.647%, `release_9`) is higher than the plan's
   estimate of about 1.41%. Its worst point is again the east end of the west
   strip, where the grid's third VSS strap got no rail stacks
   ([runs/vss_drop.rst](runs/vss_drop.rst), on the layout of release 1.2).
@@ -220,7 +215,7 @@ project; `.ci/run` checks that each tool is there.
 | `make power-sources` | Sign-off's feed points (`signoff/rce_power.toml`, committed) from the drop stage |
 | `make final GRADE=900 VARIANT=hold`, `make views GRADE=900 VARIANT=hold` | The grade with the grant hold and its views, in `build/flow_900_hold/`; `make hold-source` applies `eco/grant_hold.patch` to a copy of the RTL, model and bench in `build/grant_hold/` with the design description that its sign-off reads |
 | `make check-grant-hold` | The hold's bench run on a routed netlist (`CHECK_NETLIST`); `make test-check-grant-hold GRADE=900` sees it fail on the grade's netlist, which lacks the hold |
-| `make signoff` | Everything above from a clean checkout, and each database signed off with `signoff run --release` and its own checks as soon as it is built, in two lanes that each run one grade database and one of the release family, no two started within 15 minutes (`flow/signoff_lane.sh`), four jobs each (times in `build/release_*.log`, logs in `build/signoff_*.log`); about five hours for all four on this instance (`release_6`, `release_8`) |
+| `make signoff` | Everything above from a clean checkout, and each database signed off with `signoff run --release` and its own checks as soon as it is built, in two lanes that each run one grade database and one of the release family, no two started within 15 minutes (`flow/signoff_lane.sh`), four jobs each (times in `build/release_*.log`, logs in `build/signoff_*.log`); about four hours for all four on this instance once they are built (`release_9`), about 50 minutes more from an empty `build/` (`release_6`) |
 | `make test-check-views-diff` | The views comparison (`flow/views_diff.py`: abstract, timing models, pass-through pin order, SDCs) seen failing on bad copies of this build's views |
 | `make model` | The two Murphi models (outside CI; needs Debian's rumur) |
 | `make doc-image` | The README's floorplan picture and the routed picture |
