@@ -827,6 +827,6 @@ minutes, 100 of them in the audits, and a whole run of the grade with the hold
 took 111 minutes (so_hold_record). In release_9, at 0be12e1 with every
 database already built, the four took 90 to 125 minutes each and 3 hours 51
 minutes in all (runs/release_9.rst); from an empty build folder the builds
-add up to 50 minutes before the second lane starts (runs/release_6.rst). A change that moves the figures in runs/signoff.csv
-needs a run with ``--record`` for each database it touches before the release
+add up to 50 minutes before the second lane starts (runs/release_6.rst). A
+change that moves the figures in runs/signoff.csv needs a run with ``--record`` for each database it touches before the release
 run, because a release run compares them and cannot write them.

@@ -16,10 +16,12 @@ grant hold from an empty ``build/`` in a fresh clone of 40adcc0, each final
 DEF, netlist and GDS byte for byte the work tree's; the clock-sink ECO was
 built on the grade's routed database at 67f2e05. No input of any layout stage
 changed between those commits and 0be12e1, so make found every database
-built and went on to the views, their checks and sign-off: each part's
-``built`` time is between 07:04:03 and 07:06:36. This run therefore did not
-lay anything out again; a run from an empty ``build/`` takes about 50 minutes
-more (release_6).
+and its views built; it wrote the views' constraint files again, read every
+view back (``views: every view read back`` for each database) and went on to
+sign-off: each part's ``built`` time is between 07:04:03 and 07:06:36. This
+run therefore laid nothing out and wrote no netlist, parasitics, timing
+model or abstract again; a run from an empty ``build/`` takes about 50
+minutes more (release_6).
 
 Sign-off
 --------

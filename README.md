@@ -66,9 +66,9 @@ grant hold was a change in the metal layers of the grade
 | 1.1 | 10f4d31 | `release_2` ([record](runs/release_2.rst)) | the 900 MHz grade |
 | 1.0 | d8bad51 | `release_1` ([record](runs/release_1.rst), at e3a5122) | release 1.0 and its kit-update ECO |
 
-`signoff/pending` and `tb/pending` are absent: nothing is left unsigned and
-no bench test fails. `rce` is the only level and is flat, so its own timing is flat
-timing. The grant hold is a patch on a copy
+`signoff/pending` and `tb/pending` are absent: no sign-off check is pending
+and no bench test fails. `rce` is the only level and is flat, so its own
+timing is flat timing. The grant hold is a patch on a copy
 ([eco/grant_hold.patch](eco/grant_hold.patch)), so make builds the first
 three databases from the RTL as it stands.
 
